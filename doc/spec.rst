@@ -1,0 +1,334 @@
+Beam decoder specification
+==========================
+
+The beam decoder is the k-mer CRF beam-search stage of a nanopore basecalling
+accelerator. For each step of a read chunk the encoder streams the INT8
+log-scores of all 5,120 transitions among the 1,024 five-base states. The block
+keeps the best K hypotheses of each chunk, stores a backpointer row per step,
+and traces back from the best hypothesis to emit bases. Two chunks (slots 0 and
+1) are decoded at once and alternate steps.
+
+The block is one flat level, ``beam_decoder``, closed in ASAP7 at 1.2 GHz
+(``clk_core``, 833.3 ps) with 19 SRAM macros. The register port runs on
+``clk_reg`` at 100 MHz, asynchronous to the core. Ports and registers are
+specified in ``doc/interface.rst``. The floorplan and clocking are in
+``doc/floorplan.rst``.
+
+Since the block is a single flat level, there is no hierarchy to time flat. The
+sign-off timing of the block is its whole timing.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``K``
+     - 128
+     - survivor list entries, a multiple of 4 from 64 to 128
+   * - ``GROUPS``
+     - K/4
+     - candidate groups per period
+   * - ``PERIOD``
+     - 5K/4
+     - cycles of one list period
+   * - states
+     - 1,024
+     - five-base k-mers, two bits a base, newest base in bits 1:0
+   * - steps per chunk
+     - 129 to 2,048
+     - chunk length L
+   * - beats per step
+     - 128
+     - 320-bit score beats
+
+K is set from the first synthesis count (see "Sizing" below).
+
+Scores and states
+-----------------
+
+A state ``s`` is ten bits, five bases with the newest in bits 1:0. A move with
+base ``b`` leads from ``s`` to ``d = {s[7:0], b}``. A stay leads from ``s`` to
+``s``. Each destination ``d`` therefore has one stay and four moves, from the
+predecessors ``{j, d[9:2]}`` for ``j`` = 0 to 3.
+
+Beat ``b`` of a step (0 to 127) carries the 40 scores of destinations ``8b`` to
+``8b+7``. For destination ``8b+e`` the five scores sit in bytes ``5e`` to
+``5e+4`` of ``sc_data``, the stay first and then the moves from ``j`` = 0 to 3.
+Scores are signed INT8.
+
+Decoding
+--------
+
+One step of a chunk works as follows.
+
+* Each hypothesis ``i`` of the previous step (valid, score, state) is rebased:
+  ``r = sat16(score - best)``, where ``best`` is the score of entry 0 of the
+  previous step's list. At a chunk's first step the K start hypotheses are
+  valid, have score 0 and states ``floor(i * 1024 / K)``, and ``best`` is 0.
+* Each valid hypothesis gives five candidates: its stay into ``s`` and its four
+  moves into ``{s[7:0], b}``, each with score ``sat16(r + t)`` where ``t`` is
+  the transition's INT8 score. A candidate is valid only if its hypothesis is
+  valid and its score is at least ``-margin``. The compare is done on 18-bit
+  signed values, so no margin wraps. The candidate's parent is ``i`` and its
+  move code is ``3'b000`` for a stay and ``{1'b1, b}`` for a move.
+* The candidates of a step arrive in a fixed order. For group ``g`` (0 to
+  K/4-1): the stays of hypotheses ``4g`` to ``4g+3``, then the four moves of
+  hypothesis ``4g`` (``b`` = 0 to 3), then those of ``4g+1``, ``4g+2`` and
+  ``4g+3``. That is five groups of four candidates for every four hypotheses.
+* The new list holds the K best valid candidates, sorted by score with the
+  best first. Ties go to the candidate that arrived first. The result equals a
+  stable sort of all valid candidates in arrival order, cut at K. Fewer than K
+  valid candidates leave the tail entries invalid.
+* The list's entries (valid, score, state) are the next step's hypotheses, in
+  list order. Parent and move of every entry form the step's backpointer row.
+
+The margin floor of 128 keeps the best hypothesis's stay and moves alive (its
+rebased score is 0 and no transition is below -128), so a list is never empty.
+
+Traceback and output
+--------------------
+
+Steps of a chunk are numbered from 0. Rows of the backpointer memory hold the
+last 128 steps of each slot.
+
+* Regular traceback. After step ``n`` with ``n >= 127`` and ``n mod 32 = 31``,
+  unless ``n`` is the chunk's last step, the chunk is traced from entry 0 of
+  step ``n``. The 96 rows ``n`` down to ``n-95`` are followed without output.
+  The moves of the next 32 rows, steps ``n-96`` down to ``n-127``, are
+  emitted.
+* Final traceback. After the chunk's last step ``L-1``, the chunk is traced
+  from entry 0 of step ``L-1`` and every row not yet emitted is emitted: steps
+  ``L-1`` down to ``u``, where ``u`` is ``n-95`` for the last regular
+  traceback ``n``, or 0 if there was none. At most 128 rows are read.
+* Following a row. The entry selected in step ``j``'s row gives the move
+  taken into step ``j`` and the parent, which selects the entry in step
+  ``j-1``'s row. A move code ``{1'b1, b}`` emits base ``b``; a stay emits
+  nothing.
+* Stitching. Chunks of a read overlap by 128 steps and are cut at the middle
+  of the overlap. A chunk that is not its read's first (``head`` low) drops
+  the bases of steps 0 to 63. A chunk that is not its read's last (``tail``
+  low) drops the bases of steps ``L-64`` and later.
+* Beats. The bases of each traceback are emitted in step order, oldest first,
+  32 bases to a beat, the first base in bits 1:0. A regular traceback gives at
+  most 32 bases, so it makes one beat, and none if every base was dropped. The
+  final traceback makes one beat for every 32 bases and a last beat with the
+  rest (0 to 32 bases); that beat has ``bs_last`` set. Every beat carries the
+  chunk's tag and slot. Beats of one slot leave in step order. Beats of the two
+  slots interleave by traceback.
+
+Chunk handling
+--------------
+
+The score stream's sideband (``sc_slot``, ``sc_first``, ``sc_last``,
+``sc_head``, ``sc_tail``, ``sc_tag``) is sampled with a step's first beat and
+stored with that step's score buffer. It travels with the step, because the
+loader works up to two steps ahead of the list.
+
+Each slot has two chunk contexts. A context holds the tag, head and tail
+flags, the margin, the step count and, once the last step has run, the chunk
+length. A context is taken at the chunk's first step, when the margin register
+is copied into it, so a margin written mid-chunk applies from the next chunk
+of each slot. It is released when the chunk's last beat has been accepted
+(``bs_valid``, ``bs_ready`` and ``bs_last`` high). One context is therefore
+held by a chunk in traceback and the other by the chunk being decoded.
+
+A chunk's first step starts only when its slot has a free context. Under
+backpressure on the base stream, a slot can hold a chunk whose last beat
+waits at the output and a short chunk that waits for its final traceback. A
+third chunk in that slot waits until one of them has left.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - score loader
+     - ``score_loader``
+     - input skid buffer, lane permutation, four step buffers, sideband
+   * - step sequencer
+     - ``step_sequencer``
+     - period start, chunk contexts, traceback requests
+   * - expansion
+     - ``expansion``
+     - beam read, rebase, score read, candidates, margin
+   * - candidate sort
+     - ``candidate_sort``
+     - stable sort of each group of four
+   * - survivor list
+     - ``survivor_list``
+     - K-entry sorted insert, one group a cycle
+   * - shadow bank
+     - ``shadow_bank``
+     - copy of the list, drain to backpointer and beam memories
+   * - traceback
+     - ``traceback``
+     - backpointer reads, job queue, move LIFO
+   * - base packer
+     - ``base_packer``
+     - stitching, beats, output skid buffer
+   * - register block
+     - ``register_block``, ``register_port``
+     - registers in ``clk_core``, handshake in ``clk_reg``
+   * - wrappers
+     - ``sram_*``, ``regfile_128x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - macros, clock gates, synchronisers
+
+Period
+~~~~~~
+
+The list works in periods of ``PERIOD`` = 5K/4 cycles, 160 at K = 128. In each
+period it inserts the candidates of one step of one slot while the shadow
+drains the other slot's previous step. Periods alternate between the slots. A
+period of slot ``s`` starts when all of these hold:
+
+* the next step of slot ``s`` is fully loaded;
+* slot ``s`` has no list in the list or the shadow that has not been written
+  to its beam memory;
+* the newest list not yet written to the backpointer memory (still in the
+  list, or in the shadow) can be written without waiting for a traceback, that
+  is, no traceback of its slot still has to read its row;
+* for a chunk's first step, slot ``s`` has a free context.
+
+The slot other than the last one started is tried first. When neither slot is
+ready, the list waits. A lone chunk therefore runs at most one step in two
+periods. The loader takes one beat a cycle, so a step never takes less than 128
+cycles, and the sustained rate with both slots busy is
+``max(5K/4, 128)`` cycles a step.
+
+The third condition guarantees that the shadow is free when the period's list
+is complete: the list before it drains its backpointer row in the cycle after
+its copy, and its K/2 beam words in the cycles after that, well inside one
+period.
+
+Score loader
+~~~~~~~~~~~~
+
+* ``sc_ready`` and the input beat are flops at the port. A two-entry skid
+  buffer holds the beats that arrive while ``sc_ready`` falls.
+* The loader counts beats 0 to 127. At beat 0 it needs ``sc_start``; a beat 0
+  without it is dropped. The step's slot and sideband are taken from beat 0.
+* Step buffers: two for each slot, used in turn. A buffer is free when the
+  expansion has finished reading the step in it. A step's beat 0 waits until
+  its slot's next buffer is free, and its later beats never wait.
+* Beat ``b`` writes moves word ``b`` (256 bits) and stays word ``b`` (64 bits)
+  of the buffer. Move score of destination ``8b+e`` from predecessor ``j``
+  goes to moves byte ``8 * (2j + e[2]) + e[1:0]``, and its stay to stays byte
+  ``e``. A buffer's moves are two ``fakeram7_64x256``, word ``b`` in the one
+  given by ``b[6]`` at address ``b[5:0]``. Its stays are one
+  ``fakeram7_128x64``.
+* After a core reset each slot discards its steps until a step of that slot
+  arrives with ``sc_first``. A discarded step's beats are accepted and dropped.
+  Each slot has its own discard flag, so a slot whose chunk was cut by the reset
+  never resumes it mid-chunk.
+
+Expansion
+~~~~~~~~~
+
+* Beam memory: one ``fakeregfile_128x64`` for each slot. Word ``w`` holds
+  entries ``2w`` (bits 26:0) and ``2w+1`` (bits 58:32), each as
+  ``{valid, score[15:0], state[9:0]}``.
+* Each group of five cycles reads two beam words, registers the four
+  hypotheses and only then addresses the score memories, so a flop stage
+  separates the beam macro from the score macros. At a chunk's first step no
+  beam word is read and the start hypotheses are generated.
+* The moves of state ``s`` are moves word ``s[7:1]``, lane ``2 * s[9:8] +
+  s[0]`` (32 bits, bases 0 to 3 in bytes 0 to 3). Its stay is stays word
+  ``s[9:3]``, byte ``s[2:0]``.
+* The expansion tells the loader when it has read a step's last score word,
+  which frees the buffer.
+
+Candidate sort and survivor list
+--------------------------------
+
+* Each group of four candidates is sorted by score, best first, stably.
+  Invalid candidates go last.
+* The list has K entries ``{valid, score, state, parent, move}`` (37 bits),
+  sorted best first. In each cycle every entry compares its score with the four
+  candidates. A candidate beats an entry only if it is valid and its score is
+  strictly greater, or the entry is invalid. Entry ``p`` takes its next value
+  from itself, from entries ``p-1`` to ``p-4``, or from one candidate. An entry
+  pushed past K is lost.
+* The first group of a period treats every entry as invalid, so no cycle is
+  lost between steps. The list keeps its values in cycles without a group.
+* This insert is one cycle, by architecture, and carries no timing exception.
+
+Shadow bank
+~~~~~~~~~~~
+
+* In the cycle after a period's last group, the shadow copies the whole list.
+* In the next cycle the shadow writes its 1,280 parent and move bits to the
+  backpointer memory in one write, at row ``slot * 128 + step mod 128``. Entry
+  ``i`` sits in bits ``10i+9`` to ``10i`` as ``{parent[6:0], move[2:0]}``;
+  entries at and above K are written as zero. Macro ``m`` of the five
+  ``fakeram7_256x256`` holds bits ``256m+255`` to ``256m``.
+* The backpointer write waits while a traceback of the same slot still has to
+  read that row. Rows are compared, not step numbers.
+* After the backpointer write the shadow writes valid, score and state of two
+  entries a cycle to the slot's beam memory, K/2 cycles in all. Invalid
+  entries keep stale payload, which is why the valid bit is stored.
+* Entry 0's score is kept for the slot as the next step's ``best``.
+
+Traceback
+~~~~~~~~~
+
+* A traceback job is requested after the backpointer write of a step that
+  calls for one (see "Traceback and output"). It names the slot, the context,
+  the newest step, the number of rows to follow without output and the number
+  to emit. Jobs run one at a time, in the order requested.
+* The engine reads one row a cycle, newest first. A read takes all five
+  macros, and the entry is selected from the 1,280 bits by the index taken from
+  the previous row. The backpointer write has priority over a read, which then
+  waits a cycle.
+* Emitted moves are pushed into a 128-entry LIFO, newest first, so they leave
+  oldest first. A job pushes only when the LIFO is empty, and its moves all
+  leave before the next job pushes.
+
+Base packer
+~~~~~~~~~~~
+
+* Moves leave the LIFO with their step numbers. The packer drops stays and
+  the steps that stitching cuts, and packs the rest into beats as above.
+* ``bs_valid`` and the beat are flops at the port. A two-entry skid buffer
+  takes beats while ``bs_ready`` is low, and ``bs_ready`` is registered before
+  any logic uses it.
+* Backpressure stalls the LIFO, then the traceback, then the backpointer
+  write, then new periods, then the loader and ``sc_ready``. No base is ever
+  dropped or labelled with another chunk's tag.
+
+Clocks, resets and modes
+------------------------
+
+* ``clk_core`` clocks the decoder and the core side of the register block.
+  ``clk_reg`` clocks only the register port side.
+* Each reset port is asynchronous at the pin and passes a two-flop
+  synchroniser in its domain. A domain is in reset from the second edge after
+  its port falls to the second edge after it rises. In test mode
+  (``scan_mode`` high) the synchroniser is bypassed so that the reset is
+  driven from the port.
+* Control state, counters, valid bits and handshake flops have a synchronous
+  reset. Data registers (list and shadow payload, pipelines, buffers) have
+  none.
+* Every register group with an enable is clocked through a ``clock_gate``
+  (ICG cell) whose test enable is ``scan_en``. Every clock-gate enable
+  includes the synchronised reset, so a gated group sees its reset.
+* In ``shift`` mode ``scan_en`` is 1 and both clocks carry the 100 MHz shift
+  clock. The scan outputs are tied low in the RTL and driven once the flow
+  stitches the 16 chains.
+
+Reset behaviour is given port by port in ``doc/interface.rst``.
+
+Sizing
+------
+
+K is set at the first synthesis to the multiple of 4 from 64 to 128 whose
+cell count comes nearest 80,000. Every such K meets the 160-cycle step,
+because the step takes ``max(5K/4, 128)`` cycles. Values above 128 do not fit
+the backpointer row. The count and the choice are recorded in ``runs/``.
