@@ -90,7 +90,8 @@ Ports
      - 64
      - out
      - ``clk_core``
-     - 32 bases of two bits, the first in bits 1:0
+     - 32 bases of two bits, the first in bits 1:0; bits above
+       ``2 * bs_count`` are 0
    * - ``bs_count``
      - 6
      - out
@@ -203,7 +204,11 @@ Read data is captured once, in the cycle in which the synchronised acknowledge
 is first seen, and is not changed again while ``reg_ack`` is high. The
 internal request falls as soon as the acknowledge is seen, and the next one is
 raised only after the synchronised acknowledge has fallen. An access is made
-exactly once.
+exactly once. A write returns 0 on ``reg_rdata``.
+
+The host must lower ``reg_req`` while ``rst_reg_n`` is low. A request held
+through a register reset is started again when the reset ends, and a write
+that the core had already taken is then made a second time.
 
 Registers
 ---------
@@ -223,18 +228,19 @@ ignores writes. Writes to read-only registers are ignored.
      - ``PARAMS``
      - RO
      - K
-     - bits 7:0 K, bits 15:8 cycles of a period
+     - bits 7:0 K, bits 15:8 cycles of a period (``0x0000A080`` at K = 128)
    * - ``0x0004``
      - ``MARGIN``
      - RW
      - 128
-     - bits 15:0 pruning margin; a write below 128 stores 128
+     - bits 15:0 pruning margin; a write whose bits 15:0 are below 128
+       stores 128, and bits 31:16 of a write are ignored and read as 0
    * - ``0x0008``
      - ``STATUS``
      - RO
      - 3
-     - bit 0 slot 0 discarding, bit 1 slot 1 discarding, bits 3:2 slot 0
-       contexts held, bits 5:4 slot 1 contexts held
+     - bit 0 slot 0 discarding, bit 1 slot 1 discarding, bits 3:2 held
+       flags of slot 0's contexts 1 and 0, bits 5:4 those of slot 1
    * - ``0x000C``
      - ``STEPS``
      - RO
@@ -259,12 +265,19 @@ ignores writes. Writes to read-only registers are ignored.
 The reset column gives the value after a core reset. The register port reset
 changes no register.
 
+A chunk takes the margin when the list starts its first step, which can be up
+to two steps after that step's beats were accepted. To give a chunk a new
+margin, write ``MARGIN`` before its first step is sent and after the list has
+started every earlier chunk of both slots (``STEPS`` has advanced past them).
+
 Resets
 ------
 
 Each reset is asynchronous at its pin and synchronised in its own domain. The
 domain is in reset from the second edge after the pin falls to the second
-edge after it rises.
+edge after it rises. A reset pulse must last at least two cycles of its
+domain's clock, and the clock must run during it. At power-up both resets
+are applied.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +299,8 @@ edge after it rises.
 
 In the first cycle after either reset ends, every port may transfer: the
 score stream can accept a beat, and a register request raised then is served.
+No control output (``sc_ready``, ``bs_valid``, ``bs_last``, ``reg_ack``) is
+unknown from the third edge of its clock after its reset pin falls.
 
 Where requests meet
 -------------------

@@ -115,8 +115,11 @@ last 128 steps of each slot.
 * Beats. The bases of each traceback are emitted in step order, oldest first,
   32 bases to a beat, the first base in bits 1:0. A regular traceback gives at
   most 32 bases, so it makes one beat, and none if every base was dropped. The
-  final traceback makes one beat for every 32 bases and a last beat with the
-  rest (0 to 32 bases); that beat has ``bs_last`` set. Every beat carries the
+  final traceback makes full beats of 32 bases and then the chunk's last beat,
+  which has ``bs_last`` set and carries the remaining 1 to 32 bases. A full
+  beat is held until the next kept base or the end of the job, so a final
+  traceback that keeps 64 bases gives two beats, the second of them last. Only
+  a final traceback that keeps no base gives a last beat with 0 bases. Every beat carries the
   chunk's tag and slot. Beats of one slot leave in step order. Beats of the two
   slots interleave by traceback.
 
@@ -204,7 +207,7 @@ cycles, and the sustained rate with both slots busy is
 ``max(5K/4, 128)`` cycles a step.
 
 The third condition guarantees that the shadow is free when the period's list
-is complete: the list before it drains its backpointer row in the cycle after
+is complete: the list before it writes its backpointer row two cycles after
 its copy, and its K/2 beam words in the cycles after that, well inside one
 period.
 
@@ -220,7 +223,7 @@ Score loader
   its slot's next buffer is free, and its later beats never wait.
 * Beat ``b`` writes moves word ``b`` (256 bits) and stays word ``b`` (64 bits)
   of the buffer. Move score of destination ``8b+e`` from predecessor ``j``
-  goes to moves byte ``8 * (2j + e[2]) + e[1:0]``, and its stay to stays byte
+  goes to moves byte ``4 * (2j + e[2]) + e[1:0]``, and its stay to stays byte
   ``e``. A buffer's moves are two ``fakeram7_64x256``, word ``b`` in the one
   given by ``b[6]`` at address ``b[5:0]``. Its stays are one
   ``fakeram7_128x64``.
@@ -252,8 +255,9 @@ Candidate sort and survivor list
   Invalid candidates go last.
 * The list has K entries ``{valid, score, state, parent, move}`` (37 bits),
   sorted best first. In each cycle every entry compares its score with the four
-  candidates. A candidate beats an entry only if it is valid and its score is
-  strictly greater, or the entry is invalid. Entry ``p`` takes its next value
+  candidates. A candidate beats an entry only if the candidate is valid and
+  either its score is strictly greater or the entry is invalid. An invalid
+  candidate never enters the list. Entry ``p`` takes its next value
   from itself, from entries ``p-1`` to ``p-4``, or from one candidate. An entry
   pushed past K is lost.
 * The first group of a period treats every entry as invalid, so no cycle is
@@ -264,13 +268,17 @@ Shadow bank
 ~~~~~~~~~~~
 
 * In the cycle after a period's last group, the shadow copies the whole list.
-* In the next cycle the shadow writes its 1,280 parent and move bits to the
-  backpointer memory in one write, at row ``slot * 128 + step mod 128``. Entry
+* Two cycles after the copy at the earliest, the shadow writes its 1,280
+  parent and move bits to the backpointer memory in one write, at row ``slot * 128 + step mod 128``. Entry
   ``i`` sits in bits ``10i+9`` to ``10i`` as ``{parent[6:0], move[2:0]}``;
   entries at and above K are written as zero. Macro ``m`` of the five
   ``fakeram7_256x256`` holds bits ``256m+255`` to ``256m``.
 * The backpointer write waits while a traceback of the same slot still has to
-  read that row. Rows are compared, not step numbers.
+  read that row, or while the job that the step calls for finds the job queue
+  full. Rows are compared, not step numbers. The write enable is a flop that
+  samples this hold a cycle ahead. That is safe, because jobs are queued only
+  at a backpointer write, so a hold that has dropped cannot return before the
+  write.
 * After the backpointer write the shadow writes valid, score and state of two
   entries a cycle to the slot's beam memory, K/2 cycles in all. Invalid
   entries keep stale payload, which is why the valid bit is stored.
@@ -296,9 +304,10 @@ Base packer
 
 * Moves leave the LIFO with their step numbers. The packer drops stays and
   the steps that stitching cuts, and packs the rest into beats as above.
-* ``bs_valid`` and the beat are flops at the port. A two-entry skid buffer
-  takes beats while ``bs_ready`` is low, and ``bs_ready`` is registered before
-  any logic uses it.
+* ``bs_valid`` and the beat are flops at the port, fed from a two-entry
+  buffer. ``bs_ready`` passes through no more than two gates before the port
+  register, the buffer pop and the status flops, which fits its 300 ps input
+  budget.
 * Backpressure stalls the LIFO, then the traceback, then the backpointer
   write, then new periods, then the loader and ``sc_ready``. No base is ever
   dropped or labelled with another chunk's tag.

@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show. A second reading
+of the plan against the requirements followed later and found three more
+cases. The plan and the specification carry every fix below. This table keeps
+the result and names the test or run that covers each finding.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Beam memory had no valid bit. With margin 128, slot 0 keeps 100 of 640
+       candidates; stale entries of slot 1 shift down, are drained as slot 0's
+       beam, and one can rebase above slot 0's best and lead the traceback
+       into another read.
+     - serious
+     - Valid is stored with score and state (27 bits, two entries a word). An
+       invalid hypothesis gives invalid candidates.
+     - bench run ``test=margin``: both slots with different reads and a
+       margin that prunes the beam well below K, against the model
+   * - 2
+     - Chunk sideband latched once per chunk was overwritten by the loader's
+       lookahead, so a chunk's final traceback saw the next chunk's tag and
+       tail flag.
+     - serious
+     - Sideband is sampled per step and stored with the step buffer. Each
+       slot holds two chunk contexts until the chunk's last beat is accepted.
+     - bench run ``test=chunks``: back-to-back chunks in one slot with
+       different tags and head and tail flags, with and without base-stream
+       backpressure
+   * - 3
+     - Base-stream backpressure overwrote state. A full LIFO held a drain, the
+       other slot's period still copied its list into a busy shadow, and a
+       loaded step was overwritten while ``sc_ready`` stayed high.
+     - serious
+     - A period starts only if the shadow will be free when it ends.
+       ``sc_ready`` is low unless the target buffer has been fully read.
+       Drains compare rows with pending traceback reads.
+     - bench run ``test=backpressure``: thousands of cycles of backpressure
+       mid-chunk and at chunk ends, bases and tags checked
+   * - 4
+     - The loader could not find a step boundary after a core reset alone, so
+       every later step was split across two.
+     - serious
+     - ``sc_start`` marks a step's first beat. After a core reset the loader
+       discards steps until one with ``sc_start`` and ``sc_first``.
+     - bench run ``test=core_reset``: core reset mid-step under full
+       traffic, then a clean chunk decoded correctly
+   * - 5
+     - Gated register groups missed the synchronous reset, so a LIFO count
+       behind a closed gate stayed unknown and ``bs_valid`` was unknown after
+       reset.
+     - serious
+     - Every clock-gate enable includes the synchronised reset.
+     - bench run ``test=xcheck`` in the four-state simulator (no control
+       output unknown after reset) and a core reset during backpressure in
+       ``test=core_reset``
+   * - 6
+     - A core reset could change the read data while ``reg_ack`` was high.
+     - serious
+     - ``reg_ack`` and ``reg_rdata`` are ``clk_reg`` flops, read data is
+       captured when the synchronised acknowledge rises, and ``reg_ack``
+       falls only after ``reg_req`` falls.
+     - bench run ``test=registers``: reads with the core reset at each phase
+       of the handshake; register unit bench
+   * - 7
+     - A synchronous reset on every register cost about 13,000 gates and a
+       gate level on the insert path.
+     - serious
+     - Only control state, counters, valid bits and handshake flops are reset.
+     - first synthesis count by unit, recorded in ``runs/``
+   * - 8
+     - About 4,000 macro inputs need 50 ps of hold at FF, up to 20,000 delay
+       buffers.
+     - serious (taken as serious from a lesser doubt)
+     - SRAM clock pins on balanced branches that arrive 40 to 60 ps ahead of
+       their driving registers, with the write-side setup budgeted.
+     - clock-tree run: hold at FF and the hold-buffer count, recorded in
+       ``runs/`` (next milestone)
+
+Finding with no change
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Case
+     - Severity
+     - Reason for no change
+     - Covered by
+   * - 9
+     - Sizing K to the cell estimate could set K near 100.
+     - lesser
+     - The requirements accept K from 64 to 160 and every K up to 128 keeps
+       the step at 160 cycles or fewer. K stays a multiple of 4 and at most
+       128, which the backpointer row sets.
+     - first synthesis count in ``runs/``
+
+Lesser findings taken into the plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Case
+     - Fix
+     - Covered by
+   * - One margin register could change the other slot's margin mid-chunk.
+     - The margin is copied into a slot's context at its chunk's first step.
+     - ``test=margin``
+   * - A margin of 32,768 or more wrapped in a 16-bit compare.
+     - The compare is on 18-bit signed values, and the floor of 128 holds at
+       reset too.
+     - ``test=margin``
+   * - A chunk length that is a multiple of 32 fired the regular and final
+       tracebacks together.
+     - At the last step only the final traceback runs.
+     - ``test=edges``
+   * - The rebase value at a chunk's first step was undefined.
+     - It is 0.
+     - every run against the model
+   * - Start-beam states for a K that does not divide 1,024.
+     - ``floor(i * 1024 / K)``.
+     - model and bench at the chosen K
+   * - The stays macros covered the top moves macro's pin edge.
+     - They sit against the north edge beyond the channel.
+     - floorplan check in CI
+   * - The comparators alone could exceed the 35% SLVT share.
+     - SLVT is limited to the compare path and counted by script.
+     - Vt count at the placed design (next milestone for the final count)
+   * - Steps L-96 to L-65 of a chunk that is not its read's last are decided
+       with only 32 to 64 steps of lookahead.
+     - The reference model does the same.
+     - every run against the model
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset, slot 0's new chunk ended discarding for the whole
+       port, so slot 1's old chunk resumed mid-chunk with no context and a
+       stale beam.
+     - serious
+     - Each slot has its own discard flag, set by the core reset and cleared
+       only by that slot's own step with ``sc_start`` and ``sc_first``.
+     - ``test=core_reset``: slot 1's old steps keep arriving after slot 0
+       restarts
+   * - S2
+     - A core reset cleared the core's acknowledge while ``reg_req`` was still
+       high, so the access ran again and ``reg_rdata`` changed under
+       ``reg_ack``; an acknowledged write was repeated.
+     - serious
+     - The internal request falls when the acknowledge is seen, read data is
+       captured only while ``reg_ack`` is low, and the next request waits for
+       the synchronised acknowledge to fall.
+     - ``test=registers`` and the register unit bench
+   * - S3
+     - A short tail chunk under backpressure needed a third context in a slot
+       that holds two, so a new chunk overwrote a live context.
+     - serious
+     - A chunk's first step starts only when its slot has a free context.
+     - ``test=chunks``: a 140-step tail chunk behind a chunk whose last beat
+       is held, under long backpressure
