@@ -299,6 +299,8 @@ are applied.
 
 In the first cycle after either reset ends, every port may transfer: the
 score stream can accept a beat, and a register request raised then is served.
+``sc_ready`` is its flop gated by the synchronised reset, so it is low in
+every cycle of a core reset and can be high in the first cycle after it.
 No control output (``sc_ready``, ``bs_valid``, ``bs_last``, ``reg_ack``) is
 unknown from the third edge of its clock after its reset pin falls.
 

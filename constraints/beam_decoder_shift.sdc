@@ -1,0 +1,52 @@
+# CLOCKS
+# Both clock ports carry the tester's shift clock, so the two clocks are synchronous here.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 25 [get_clocks clk_reg]
+set_clock_uncertainty -hold 10 [get_clocks clk_reg]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_* */fakeregfile_*}]
+
+# TEST MODE
+# Shift mode: every scan flop takes its scan input, and the resets come from their pins.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
+
+# PORTS
+# Every port has a fifth of the shift period outside, against the clock of its domain.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set reg_edge [at_mean_arrival clk_reg]
+
+set core_inputs [get_ports {sc_valid sc_data[*] sc_start sc_slot sc_first sc_last sc_head sc_tail sc_tag[*]
+                            bs_ready rst_core_n scan_in[*]}]
+set core_outputs [get_ports {sc_ready bs_valid bs_data[*] bs_count[*] bs_tag[*] bs_slot bs_last scan_out[*]}]
+set_input_delay {*}$core_edge -max 2000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 2000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] rst_reg_n}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_edge -max 2000 $reg_inputs
+set_input_delay {*}$reg_edge -min 0 $reg_inputs
+set_output_delay {*}$reg_edge -max 2000 $reg_outputs
+set_output_delay {*}$reg_edge -min 0 $reg_outputs

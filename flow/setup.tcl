@@ -1,0 +1,56 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_names {fakeram7_64x256 fakeram7_128x64 fakeram7_256x256 fakeregfile_128x64}
+set_thread_count $::env(THREADS)
+
+# Cells that the flow may add: no scan flops or clock gates of its own and no
+# sub-unit drives, but HB1xp67 for hold.
+set dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp33_ASAP7* *xp5_ASAP7*}
+
+# CORNERS
+# Setup is judged at SS and hold at FF. The SRAMs have a typical view only, which
+# both corners read under a wider derate.
+proc read_libraries {} {
+  define_corners ss ff
+  foreach {corner pvt} {ss SS ff FF} {
+    foreach vt {LVT SLVT} {
+      foreach group [list INVBUF_${vt}_${pvt}_nldm_220122.lib.gz SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
+                          AO_${vt}_${pvt}_nldm_211120.lib.gz OA_${vt}_${pvt}_nldm_211120.lib.gz \
+                          SEQ_${vt}_${pvt}_nldm_220123.lib] {
+        read_liberty -corner $corner $::platform/lib/NLDM/asap7sc7p5t_$group
+      }
+    }
+    foreach macro $::macro_names {
+      read_liberty -corner $corner $::platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+# LAYOUT VIEWS
+proc read_layouts {} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  read_lef $::platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $::platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach macro $::macro_names {
+    read_lef $::platform/lef/$macro.lef
+  }
+}
+
+# CONSTRAINTS
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+
+  # The flow leaves the test inputs free, so that shift paths are built and timed too.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+# WIRES
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# DATABASE
+proc save_stage {name} {
+  write_db $::env(FLOW_OUT)/$name.odb
+  write_def $::env(FLOW_OUT)/$name.def
+}
