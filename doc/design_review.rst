@@ -37,9 +37,10 @@ Serious findings
      - serious
      - Sideband is sampled per step and stored with the step buffer. Each
        slot holds two chunk contexts until the chunk's last beat is accepted.
-     - bench run ``test=chunks``: back-to-back chunks in one slot with
-       different tags and head and tail flags, with and without base-stream
-       backpressure
+     - bench runs ``test=workload`` (back-to-back chunks in one slot with
+       different tags and head and tail flags, no backpressure) and
+       ``test=random`` (the same under a 3,000-cycle stall on a tail chunk's
+       last beat)
    * - 3
      - Base-stream backpressure overwrote state. A full LIFO held a drain, the
        other slot's period still copied its list into a busy shadow, and a
@@ -64,17 +65,18 @@ Serious findings
        reset.
      - serious
      - Every clock-gate enable includes the synchronised reset.
-     - bench run ``test=xcheck`` in the four-state simulator (no control
-       output unknown after reset) and a core reset during backpressure in
-       ``test=core_reset``
+     - bench run ``test=xstate`` in the four-state simulator (no control
+       output unknown after reset, and a core reset during a backpressure
+       stall)
    * - 6
      - A core reset could change the read data while ``reg_ack`` was high.
      - serious
      - ``reg_ack`` and ``reg_rdata`` are ``clk_reg`` flops, read data is
        captured when the synchronised acknowledge rises, and ``reg_ack``
        falls only after ``reg_req`` falls.
-     - bench run ``test=registers``: reads with the core reset at each phase
-       of the handshake; register unit bench
+     - bench runs ``test=regs`` (core resets in each phase of a read) and
+       ``test=reg_reset`` (register resets in mid-traffic); register unit
+       bench
    * - 7
      - A synchronous reset on every register cost about 13,000 gates and a
        gate level on the insert path.
@@ -177,11 +179,12 @@ Second review of the plan
      - The internal request falls when the acknowledge is seen, read data is
        captured only while ``reg_ack`` is low, and the next request waits for
        the synchronised acknowledge to fall.
-     - ``test=registers`` and the register unit bench
+     - ``test=regs``: a nonzero counter read and an acknowledged ``MARGIN``
+       write each held across a 50 ns core reset; register unit bench
    * - S3
      - A short tail chunk under backpressure needed a third context in a slot
        that holds two, so a new chunk overwrote a live context.
      - serious
      - A chunk's first step starts only when its slot has a free context.
-     - ``test=chunks``: a 140-step tail chunk behind a chunk whose last beat
-       is held, under long backpressure
+     - ``test=backpressure``: a 140-step tail chunk behind a chunk whose
+       last beat is held; the third chunk waits for a context

@@ -25,7 +25,7 @@ check() {
 }
 
 cases_current() {
-  local fresh=build/ci/cases
+  local fresh=$PWD/build/ci/cases
   rm -rf "$fresh"
   python3 model/gen_cases.py --out "$fresh" && diff -r tests/cases "$fresh"
 }

@@ -1,0 +1,125 @@
+Floorplan and clocking
+======================
+
+The block is one flat level. The floorplan follows the data flow from the
+north edge, where both streams enter and leave, down through the loader, the
+expansion and the survivor list to the backpointer memories on the south edge.
+The layout scripts in ``flow/`` build it from the synthesised netlist and find
+every macro and pin by query.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - macro area
+     - 28,420 um2
+     - 8 x 33.25 x 46.8 (moves) + 4 x 16.72 x 21.6 (stays) + 2 x 8.36 x
+       33.6 (beam) + 5 x 33.25 x 84.0 (backpointer)
+   * - cell area at synthesis
+     - about 10,000 um2
+     - the synthesised netlist, before scan flops, repair and taps
+   * - core area
+     - about 62,000 um2
+     - (cells + macros) / 0.62
+   * - core outline
+     - about 305 x 203 um
+     - 1.5:1 with the long edge north, in whole rows (0.27 um) and sites
+       (0.054 um)
+   * - die outline
+     - core plus 1.08 um on each side
+     - room for the pins and the power grid's edge
+
+The floorplan script computes the outline from the netlist it is given, so the
+figures above move with the RTL until the RTL freeze fixes them. The plan
+assumed about 13,000 um2 of cells and a core of 317 x 211 um. The first
+synthesis gave fewer cells, which shrinks the west gap and the channels
+between the backpointer macros (see below).
+
+Macros
+------
+
+Every fakeram macro has its pins on one edge (M4), the west edge in its own
+orientation. Macros are turned so that that edge faces a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Pin edge
+   * - slot 0 moves, four ``fakeram7_64x256``
+     - west column, bank 0 north and bank 1 south
+     - east, across a 20 um channel to the core
+   * - slot 1 moves, four ``fakeram7_64x256``
+     - east column, the mirror of slot 0
+     - west
+   * - stays, two ``fakeram7_128x64`` a slot
+     - against the north edge beyond each column's channel
+     - toward the loader in the north centre
+   * - beam, two ``fakeregfile_128x64``
+     - back to back in the north centre, under the loader
+     - outward, toward the expansion
+   * - backpointer, five ``fakeram7_256x256``
+     - a row along the south edge between the column channels
+     - pairs 0 and 1, 2 and 3 face each other across a channel; 4 faces the
+       east column's channel
+
+A soft keep-out of 6 um in front of every pin edge keeps standard cells from
+crowding the pin escapes. The columns leave a gap in the middle of the west
+edge (about 14 um at the current size) for the register port, both clocks and
+both resets.
+
+Pins
+----
+
+* North: ``sc_`` and ``bs_`` in the order that ``doc/interface.rst`` freezes,
+  spread over the free stretch between the stays macros, on M5.
+* West: the register port, resets and clocks in the gap of the west column,
+  with the clocks at its centre, on M4.
+* South: ``scan_en``, ``scan_mode`` and the 16 chain inputs and outputs, each
+  chain's input beside its output, in the channels between the backpointer
+  macros.
+
+Placement
+---------
+
+The survivor list and its shadow are placed without a fence. Each list entry
+loads from its four upper neighbours and drives its shadow entry, and these
+wires order the 32 banks of four entries along the die on their own. A fence
+at 65% density cost 40% more wire, an overloaded M6 and 16 ps of slack (see
+``runs/``). The floorplan check holds the bank order: consecutive banks must
+lie within 25 um of each other.
+
+Power grid
+----------
+
+* M1 and M2 rails along the rows.
+* M5 straps, 0.12 um on a 10.8 um pitch, join the rails to the upper grid, and
+  M5 straps on a 5.4 um pitch over each macro pick up its M4 supply bars.
+* M8 straps run with the rails and M9 straps across them, 1.6 um wide on a
+  21.6 um pitch. The block is fed on M9.
+* No signal is routed above M7.
+
+Clocking
+--------
+
+``clk_core`` enters at the west gap and has one tree. The plan puts the SRAM
+clock pins on balanced branches that arrive 40 to 60 ps ahead of the
+registers that drive the SRAM inputs. That meets most of the macros' 50 ps
+hold at FF with skew instead of delay cells, and the write-side setup budget
+carries it. ``clk_reg`` reaches only the register port and has a tree of its
+own. The tree is built in the next stage of the flow, after the scan chains
+are stitched.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, before placement
+timing is judged. Sixteen chains, balanced to within one flop, are stitched by
+location after the first global placement in the next stage of the flow. The
+``clk_reg`` flops sit at the tail of one chain behind a lockup latch.

@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that decided something. Figures at placement use ideal
+clocks and placement parasitics, setup at SS (0.63 V, 100 C, 5% OCV, 25 ps
+uncertainty) and hold at FF. Overflow is the number of global-routing cell
+edges over capacity in a trial global route. The commit is the one whose
+files made the run; runs marked "working tree" ran on RTL or scripts that
+were later committed in changed form. Records of the runs are the ``.rst``
+files beside this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - s1
+     - working tree
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 66,861
+     - 9,536 + 28,420
+     - ``first_synthesis.rst``
+   * - p1
+     - working tree
+     - placement, list free
+     - +29.1
+     - 0
+     - -9.1
+     - 113
+     - 
+     - 77,657
+     - 
+     - ``list_fence.rst``
+   * - p2
+     - working tree
+     - placement, list fenced at 65%
+     - +17.5
+     - 0
+     - -10.9
+     - 11,344
+     - 
+     - 78,186
+     - 
+     - ``list_fence.rst``
+   * - p3
+     - working tree
+     - placement, list fenced at 55%
+     - -41.9
+     - -97
+     - -8.8
+     - 3,630
+     - 
+     - 
+     - 
+     - ``list_fence.rst``
+   * - p4
+     - 071b939
+     - placement
+     - +33.4
+     - 0
+     - -10.1
+     - 84
+     - 
+     - 75,681
+     - 12,017 + 28,420
+     - ``placed_timing.rst``
