@@ -151,7 +151,7 @@ Ports
      - 1
      - in
      - static
-     - test mode, bypasses the reset synchronisers
+     - test mode, holds every SRAM macro idle
    * - ``scan_in``
      - 16
      - in

@@ -319,9 +319,11 @@ Clocks, resets and modes
   ``clk_reg`` clocks only the register port side.
 * Each reset port is asynchronous at the pin and passes a two-flop
   synchroniser in its domain. A domain is in reset from the second edge after
-  its port falls to the second edge after it rises. In test mode
-  (``scan_mode`` high) the synchroniser is bypassed so that the reset is
-  driven from the port.
+  its port falls to the second edge after it rises. The raw reset pin
+  reaches only the synchroniser's first flop. The synchroniser flops are scan
+  flops, so scan patterns control the reset without a bypass.
+* In test mode (``scan_mode`` high) every SRAM macro's enables are held low,
+  so scan patterns neither write the memories nor read them.
 * Control state, counters, valid bits and handshake flops have a synchronous
   reset. Data registers (list and shadow payload, pipelines, buffers) have
   none.

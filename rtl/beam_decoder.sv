@@ -50,14 +50,12 @@ module beam_decoder
   reset_sync u_rst_core (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
-    .scan_mode (scan_mode),
     .rst       (rst_core)
   );
 
   reset_sync u_rst_reg (
     .clk       (clk_reg),
     .rst_n     (rst_reg_n),
-    .scan_mode (scan_mode),
     .rst       (rst_reg)
   );
 
@@ -83,6 +81,7 @@ module beam_decoder
     .clk          (clk_core),
     .rst          (rst_core),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .sc_valid     (sc_valid),
     .sc_ready     (sc_ready),
     .sc_data      (sc_data),
@@ -275,7 +274,8 @@ module beam_decoder
   // BEAM MEMORY
   for (genvar slot = 0; slot < 2; slot++) begin : g_beam
     regfile_128x64 u_beam (
-      .clk     (clk_core),
+      .clk       (clk_core),
+      .test_mode (scan_mode),
       .rd_en   (beam_rd_en[slot]),
       .rd_addr ({1'b0, beam_rd_addr}),
       .rd_data (beam_rd_data[slot]),
@@ -297,6 +297,7 @@ module beam_decoder
     .clk        (clk_core),
     .rst        (rst_core),
     .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
     .bp_wr_en   (bp_wr_en),
     .bp_wr_addr (bp_wr_addr),
     .bp_wr_data (bp_wr_data),

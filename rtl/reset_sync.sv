@@ -2,7 +2,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,                     // pin, asynchronous
-  input  logic scan_mode,
   output logic rst                        // synchronous, active high
 );
 
@@ -14,7 +13,6 @@ module reset_sync (
     rst_n_sync <= rst_n_meta;
   end
 
-  // Test mode drives the reset from the pin, so that scan capture controls it.
-  assign rst = scan_mode ? !rst_n : !rst_n_sync;
+  assign rst = !rst_n_sync;
 
 endmodule

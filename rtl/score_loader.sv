@@ -5,6 +5,7 @@ module score_loader
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
+  input  logic             scan_mode,
 
   // SCORE STREAM
   input  logic             sc_valid,
@@ -337,19 +338,19 @@ module score_loader
   end
 
   // SCORE MACROS
-  sram_64x256 u_mv_s0_b0_h0 (.clk(clk), .ce(mv_ce[0]), .we(mv_write[0]), .addr(mv_addr[0]), .wdata(wr_moves_q), .rdata(mv_out[0]));
-  sram_64x256 u_mv_s0_b0_h1 (.clk(clk), .ce(mv_ce[1]), .we(mv_write[1]), .addr(mv_addr[1]), .wdata(wr_moves_q), .rdata(mv_out[1]));
-  sram_64x256 u_mv_s0_b1_h0 (.clk(clk), .ce(mv_ce[2]), .we(mv_write[2]), .addr(mv_addr[2]), .wdata(wr_moves_q), .rdata(mv_out[2]));
-  sram_64x256 u_mv_s0_b1_h1 (.clk(clk), .ce(mv_ce[3]), .we(mv_write[3]), .addr(mv_addr[3]), .wdata(wr_moves_q), .rdata(mv_out[3]));
-  sram_64x256 u_mv_s1_b0_h0 (.clk(clk), .ce(mv_ce[4]), .we(mv_write[4]), .addr(mv_addr[4]), .wdata(wr_moves_q), .rdata(mv_out[4]));
-  sram_64x256 u_mv_s1_b0_h1 (.clk(clk), .ce(mv_ce[5]), .we(mv_write[5]), .addr(mv_addr[5]), .wdata(wr_moves_q), .rdata(mv_out[5]));
-  sram_64x256 u_mv_s1_b1_h0 (.clk(clk), .ce(mv_ce[6]), .we(mv_write[6]), .addr(mv_addr[6]), .wdata(wr_moves_q), .rdata(mv_out[6]));
-  sram_64x256 u_mv_s1_b1_h1 (.clk(clk), .ce(mv_ce[7]), .we(mv_write[7]), .addr(mv_addr[7]), .wdata(wr_moves_q), .rdata(mv_out[7]));
+  sram_64x256 u_mv_s0_b0_h0 (.clk(clk), .test_mode(scan_mode), .ce(mv_ce[0]), .we(mv_write[0]), .addr(mv_addr[0]), .wdata(wr_moves_q), .rdata(mv_out[0]));
+  sram_64x256 u_mv_s0_b0_h1 (.clk(clk), .test_mode(scan_mode), .ce(mv_ce[1]), .we(mv_write[1]), .addr(mv_addr[1]), .wdata(wr_moves_q), .rdata(mv_out[1]));
+  sram_64x256 u_mv_s0_b1_h0 (.clk(clk), .test_mode(scan_mode), .ce(mv_ce[2]), .we(mv_write[2]), .addr(mv_addr[2]), .wdata(wr_moves_q), .rdata(mv_out[2]));
+  sram_64x256 u_mv_s0_b1_h1 (.clk(clk), .test_mode(scan_mode), .ce(mv_ce[3]), .we(mv_write[3]), .addr(mv_addr[3]), .wdata(wr_moves_q), .rdata(mv_out[3]));
+  sram_64x256 u_mv_s1_b0_h0 (.clk(clk), .test_mode(scan_mode), .ce(mv_ce[4]), .we(mv_write[4]), .addr(mv_addr[4]), .wdata(wr_moves_q), .rdata(mv_out[4]));
+  sram_64x256 u_mv_s1_b0_h1 (.clk(clk), .test_mode(scan_mode), .ce(mv_ce[5]), .we(mv_write[5]), .addr(mv_addr[5]), .wdata(wr_moves_q), .rdata(mv_out[5]));
+  sram_64x256 u_mv_s1_b1_h0 (.clk(clk), .test_mode(scan_mode), .ce(mv_ce[6]), .we(mv_write[6]), .addr(mv_addr[6]), .wdata(wr_moves_q), .rdata(mv_out[6]));
+  sram_64x256 u_mv_s1_b1_h1 (.clk(clk), .test_mode(scan_mode), .ce(mv_ce[7]), .we(mv_write[7]), .addr(mv_addr[7]), .wdata(wr_moves_q), .rdata(mv_out[7]));
 
-  sram_128x64 u_st_s0_b0 (.clk(clk), .ce(st_ce[0]), .we(st_write[0]), .addr(st_addr[0]), .wdata(wr_stays_q), .rdata(st_out[0]));
-  sram_128x64 u_st_s0_b1 (.clk(clk), .ce(st_ce[1]), .we(st_write[1]), .addr(st_addr[1]), .wdata(wr_stays_q), .rdata(st_out[1]));
-  sram_128x64 u_st_s1_b0 (.clk(clk), .ce(st_ce[2]), .we(st_write[2]), .addr(st_addr[2]), .wdata(wr_stays_q), .rdata(st_out[2]));
-  sram_128x64 u_st_s1_b1 (.clk(clk), .ce(st_ce[3]), .we(st_write[3]), .addr(st_addr[3]), .wdata(wr_stays_q), .rdata(st_out[3]));
+  sram_128x64 u_st_s0_b0 (.clk(clk), .test_mode(scan_mode), .ce(st_ce[0]), .we(st_write[0]), .addr(st_addr[0]), .wdata(wr_stays_q), .rdata(st_out[0]));
+  sram_128x64 u_st_s0_b1 (.clk(clk), .test_mode(scan_mode), .ce(st_ce[1]), .we(st_write[1]), .addr(st_addr[1]), .wdata(wr_stays_q), .rdata(st_out[1]));
+  sram_128x64 u_st_s1_b0 (.clk(clk), .test_mode(scan_mode), .ce(st_ce[2]), .we(st_write[2]), .addr(st_addr[2]), .wdata(wr_stays_q), .rdata(st_out[2]));
+  sram_128x64 u_st_s1_b1 (.clk(clk), .test_mode(scan_mode), .ce(st_ce[3]), .we(st_write[3]), .addr(st_addr[3]), .wdata(wr_stays_q), .rdata(st_out[3]));
 
   // READ SELECT
   logic [2:0] mv_sel;

@@ -5,6 +5,7 @@ module traceback
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
+  input  logic                scan_mode,
 
   // BACKPOINTER WRITE
   input  logic                bp_wr_en,
@@ -193,6 +194,7 @@ module traceback
 
   sram_256x256 u_bp0 (
     .clk   (clk),
+    .test_mode (scan_mode),
     .ce    (bp_ce),
     .we    (bp_wr_en),
     .addr  (bp_addr),
@@ -202,6 +204,7 @@ module traceback
 
   sram_256x256 u_bp1 (
     .clk   (clk),
+    .test_mode (scan_mode),
     .ce    (bp_ce),
     .we    (bp_wr_en),
     .addr  (bp_addr),
@@ -211,6 +214,7 @@ module traceback
 
   sram_256x256 u_bp2 (
     .clk   (clk),
+    .test_mode (scan_mode),
     .ce    (bp_ce),
     .we    (bp_wr_en),
     .addr  (bp_addr),
@@ -220,6 +224,7 @@ module traceback
 
   sram_256x256 u_bp3 (
     .clk   (clk),
+    .test_mode (scan_mode),
     .ce    (bp_ce),
     .we    (bp_wr_en),
     .addr  (bp_addr),
@@ -229,6 +234,7 @@ module traceback
 
   sram_256x256 u_bp4 (
     .clk   (clk),
+    .test_mode (scan_mode),
     .ce    (bp_ce),
     .we    (bp_wr_en),
     .addr  (bp_addr),

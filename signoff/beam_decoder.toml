@@ -2,9 +2,13 @@ include = "signoff/beam_decoder.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout judged: -D layout=... points at an earlier stage while working.
+[vars]
+layout = "build/flow/final/beam_decoder.def"
+
 [files]
 synth = "build/flow/synth/beam_decoder.v"
-def = "build/flow/route/beam_decoder.def"
+def = "$layout"
 gds = "build/flow/final/beam_decoder.gds"
 
 # MACROS
@@ -36,3 +40,36 @@ sdc = ["constraints/beam_decoder_shift.sdc"]
 # POWER
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own domain's two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_int", "u_registers.ack_core"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.req_write", "u_reg_port.req_addr", "u_reg_port.req_wdata"]
+reason = "held by the register port while its request is high; the core reads them only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.rdata_core"]
+reason = "held by the core while its acknowledge is high; the port captures it when the synchronised acknowledge rises"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address bits below the word, which the register map ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above 15"

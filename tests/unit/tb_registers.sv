@@ -68,14 +68,12 @@ module tb_registers;
   reset_sync u_rst_core (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
-    .scan_mode (1'b0),
     .rst       (rst_core)
   );
 
   reset_sync u_rst_reg (
     .clk       (clk_reg),
     .rst_n     (rst_reg_n),
-    .scan_mode (1'b0),
     .rst       (rst_reg)
   );
 

@@ -35,6 +35,7 @@ module tb_score_loader;
     .clk          (clk),
     .rst          (rst),
     .scan_en      (1'b0),
+    .scan_mode    (1'b0),
     .sc_valid     (sc_valid),
     .sc_ready     (sc_ready),
     .sc_data      (sc_data),

@@ -26,6 +26,7 @@ module tb_traceback;
     .clk        (clk),
     .rst        (rst),
     .scan_en    (1'b0),
+    .scan_mode  (1'b0),
     .bp_wr_en   (bp_wr_en),
     .bp_wr_addr (bp_wr_addr),
     .bp_wr_data (bp_wr_data),
