@@ -62,6 +62,7 @@
       "+test=edges",
       "+test=margin",
       "+test=backpressure",
+      "+test=conflict",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=regs",

@@ -293,8 +293,8 @@ are applied.
        the reset ends. An access that the core has already acknowledged is not
        made again, and ``reg_rdata`` does not change while ``reg_ack`` is high.
    * - ``rst_reg_n``
-     - Clears the register port: ``reg_ack`` stays low and no new access
-       starts. The decoder keeps running with its programmed values. A write
+     - Clears the register port: ``reg_ack`` stays low, ``reg_rdata`` is 0
+       and no new access starts. The decoder keeps running with its programmed values. A write
        that the core has taken completes.
 
 In the first cycle after either reset ends, every port may transfer: the

@@ -54,13 +54,15 @@ class Run:
         self.chunks = []
         self.events = []
 
-    def add(self, slot, length, head=True, tail=True, profile=UNIFORM, margin=128, sent=0, after=None, phase=0):
+    def add(self, slot, length, head=True, tail=True, profile=UNIFORM, margin=128, sent=0, after=None, phase=0,
+            lead=0):
         tag = 0x1000 * (slot + 1) + 0x11 * (len(self.chunks) + 1)
         chunk = Chunk(slot=slot, tag=tag, length=length, head=head, tail=tail,
                       seed=0x1000 + 17 * len(self.chunks) + sum(map(ord, self.name)),
                       profile=profile, margin=margin, sent=sent or length)
         chunk.after = 0 if after is None else after + 1
         chunk.phase = phase
+        chunk.lead = lead           # the other slot's chunk sends this many steps before this chunk's first
         self.chunks.append(chunk)
         return len(self.chunks) - 1
 
@@ -115,6 +117,18 @@ def define_runs():
     run.events.append(event(STALL, ON_INPUT, chunk=busy, step=40, beat=40, param=4000))
     run.events.append(event(GAP, AFTER, delay=6000, param=3000))
     run.events.append(event(STALL, ON_OUTPUT, chunk=last, beat=-1, param=3000))
+    runs.append(run)
+
+    # JOB QUEUED BEHIND A STALLED JOB
+    # Slot 0 starts 16 steps behind, so its final job waits for the stack with slot 1's job at step 255 (the ninth
+    # since reset) queued behind it. The drain of slot 1's step 256 writes a row that this job has still to read, so
+    # the list must rest with that step in the shadow.
+    run = Run("conflict")
+    decoding = run.add(1, 320)
+    ending = run.add(0, 223, lead=16)
+    run.events.append(event(STALL, ON_OUTPUT, chunk=decoding, beat=1, param=90000))
+    run.events.append(event(STATUS, AFTER, delay=20000, step=run.chunks[ending].length + 257,
+                            flags=POLL | RELEASE, param=status(0x03, 0x00)))
     runs.append(run)
 
     # CORE RESET
@@ -203,7 +217,7 @@ def write_run(run, k, folder):
         memory[CHUNK_BASE + 2 * n] = word(
             (16, chunk.tag), (16, chunk.seed), (16, chunk.margin), (16, chunk.length), (16, chunk.sent),
             (4, chunk.profile), (4, chunk.slot), (4, int(chunk.head)), (4, int(chunk.tail)),
-            (8, chunk.phase), (8, chunk.after), (16, 0))
+            (8, chunk.phase), (8, chunk.after), (16, chunk.lead))
         memory[CHUNK_BASE + 2 * n + 1] = word((32, beat), (32, len(chunk.beats)), (32, bases), (32, 0))
         for count, data, last in chunk.beats:
             memory[BEAT_BASE + beat] = word((57, 0), (1, int(last)), (6, count), (64, data))

@@ -136,6 +136,7 @@ module tb_beam_decoder;
   bit          ch_tail [MAX_CHUNKS];
   int          ch_phase [MAX_CHUNKS];
   int          ch_after [MAX_CHUNKS];
+  int          ch_lead [MAX_CHUNKS];       // steps of the other slot's chunk sent before this chunk's first
   int          ch_beat0 [MAX_CHUNKS];
   int          ch_beats [MAX_CHUNKS];
   int          ch_bases [MAX_CHUNKS];
@@ -351,6 +352,7 @@ module tb_beam_decoder;
       ch_tail[c] = first[32];
       ch_phase[c] = int'(first[31:24]);
       ch_after[c] = int'(first[23:16]);
+      ch_lead[c] = int'(first[15:0]);
       ch_beat0[c] = int'(second[127:96]);
       ch_beats[c] = int'(second[95:64]);
       ch_bases[c] = int'(second[63:32]);
@@ -447,6 +449,9 @@ module tb_beam_decoder;
     end
     if (reg_in_reset && reg_ack === 1'b1) begin
       fail("reg_ack is high during the register reset");
+    end
+    if (reg_in_reset && reg_rdata !== 32'd0) begin
+      fail($sformatf("reg_rdata is 0x%08x during the register reset", reg_rdata));
     end
     if (req_at_edge && !req_prev) begin
       ack_count = 0;
@@ -675,6 +680,9 @@ module tb_beam_decoder;
       return 1'b0;
     end
     if (step == 0 && ch_after[c] > 0 && !ch_done[ch_after[c] - 1] && !ch_aborted[ch_after[c] - 1]) begin
+      return 1'b0;
+    end
+    if (step == 0 && other_step < ch_lead[c]) begin
       return 1'b0;
     end
     // A margin write waits until the other slot's chunk has certainly taken its own margin.
@@ -1038,7 +1046,7 @@ module tb_beam_decoder;
     $display("STATUS reads 0x%08x with STEPS at rest at %0d, cycle %0d", value, steps_after, cycle);
     if (flags & RELEASE) begin
       if (steps_after != 32'(steps)) begin
-        fail($sformatf("STEPS rests at %0d, expected %0d with the next chunk waiting for a context", steps_after, steps));
+        fail($sformatf("STEPS rests at %0d, expected %0d", steps_after, steps));
       end
       stall_left = 0;
     end
