@@ -1,5 +1,5 @@
 # BENCH SETTINGS
-BENCH_RUNS ?= workload random edges margin backpressure core_reset reg_reset regs xstate
+BENCH_RUNS ?= workload random edges margin backpressure core_reset reg_reset regs xstate conflict
 BENCH_LONG_RUNS ?= long
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 0.8333
