@@ -44,7 +44,8 @@ read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # BUILD
-synthesize -effort high
+# The stages give the equivalence check its hints; they do not change the netlist.
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
