@@ -1,5 +1,6 @@
 TOP := beam_decoder
 THREADS := 4
+ROUTE_THREADS := 8
 FLOW := build/flow
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -12,10 +13,11 @@ SIGNOFF_CONFIG := signoff/beam_decoder.toml
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 
-.PHONY: synth floorplan place early check picture signoff ci
+.PHONY: synth floorplan place chains cts route finish gds check-route early check picture signoff ci
 
 # STAGE RUNS
 # A stage runs again only when the contents of its inputs or its command differ
@@ -68,14 +70,70 @@ $(FLOW)/place/report/place.summary: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETU
 	  $(RUN_LAYOUT) flow/report.tcl)
 	@cat $@
 
+# SCAN CHAINS
+chains: $(FLOW)/chains/report/chains.summary
+
+$(FLOW)/chains/chains.odb: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETUP) flow/chains.tcl flow/scan_chains.tcl \
+    flow/scan_trace.tcl
+	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/chains.tcl)
+
+# CLOCK TREES
+cts: $(FLOW)/cts/report/cts.summary
+
+$(FLOW)/cts/cts.odb: $(FLOW)/chains/chains.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/cts.tcl \
+    flow/macro_clocks.tcl flow/scan_trace.tcl flow/scan_reorder.tcl
+	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/cts.tcl)
+
+# ROUTING
+route: $(FLOW)/route/report/route.summary
+
+$(FLOW)/route/route.odb: $(FLOW)/cts/cts.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/route.tcl
+	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) \
+	  THREADS=$(ROUTE_THREADS) \
+	  $(RUN_LAYOUT) flow/route.tcl)
+
+# FILL AND FINAL DATABASE
+finish: $(FLOW)/final/report/final.summary
+
+$(FLOW)/final/$(TOP).odb: $(FLOW)/route/route.odb $(LAYOUT_SETUP) flow/finish.tcl flow/scan_trace.tcl
+	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/finish.tcl)
+
+# GDS
+# The final DEF is merged with the kit's cell layouts. The SRAMs stay empty.
+gds: $(FLOW)/gds/$(TOP).gds
+
+$(FLOW)/gds/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/stream_gds.py
+	$(call run_stage, python3 flow/stream_gds.py --def $(FLOW)/final/$(TOP).def --out $@)
+
+# STAGE REPORTS
+define stage_report
+$(FLOW)/$(1)/report/$(1).summary: $(FLOW)/$(1)/$(2).odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/report.tcl \
+    flow/clock_report.tcl
+	$$(call run_stage, FLOW_OUT=$$(@D) FLOW_IN=$$< FLOW_STAGE=$(1) FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) \
+	  THREADS=$(THREADS) $$(RUN_LAYOUT) flow/report.tcl)
+	@cat $$@
+endef
+$(eval $(call stage_report,chains,chains))
+$(eval $(call stage_report,cts,cts))
+$(eval $(call stage_report,route,route))
+$(eval $(call stage_report,final,$(TOP)))
+
+# ROUTED DESIGN CHECKS
+# Fails on what the router and the timer left, unless signoff/pending lists it.
+check-route: $(FLOW)/final/report/final.summary
+	python3 flow/check_route.py --report $(FLOW)/final/report --route $(FLOW)/route --pending signoff/pending
+
 # EARLY SIGN-OFF
 # Constraints of both modes and the taps, judged on the placed layout.
 early: $(FLOW)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/place.def --out $(FLOW)/early
 
 # FLOORPLAN AND SCAN TARGETS
-check: $(FLOW)/place/place.odb
-	python3 flow/check_floorplan.py --def $(FLOW)/place/place.def --netlist $(FLOW)/synth/$(TOP).v
+check: $(FLOW)/chains/chains.odb
+	python3 flow/check_floorplan.py --def $(FLOW)/chains/chains.def --netlist $(FLOW)/synth/$(TOP).v --chains stitched
 
 # PICTURE
 picture: $(FLOW)/place/place.odb
@@ -85,8 +143,10 @@ picture: $(FLOW)/place/place.odb
 	  > $(FLOW)/picture/log 2>&1
 
 # SIGN-OFF
-signoff:
+# The whole sign-off on the final layout and its GDS, then the project's own checks.
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) targets scan-shift equiv bench-xstate
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -82,5 +82,11 @@ set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_edge -max 166.7 $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
 set_input_delay {*}$core_edge 0 [get_ports scan_mode]
-set_output_delay {*}$core_edge -max 166.7 [get_ports scan_out[*]]
-set_output_delay {*}$core_edge -min 0 [get_ports scan_out[*]]
+# Chain 0 ends on the register port's flops, so its output counts from clk_reg.
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                                  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+                                  scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$core_edge -max 166.7 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_output_delay {*}$reg_edge -max 2000 [get_ports scan_out[0]]
+set_output_delay {*}$reg_edge -min 0 [get_ports scan_out[0]]

@@ -38,14 +38,18 @@ set reg_edge [at_mean_arrival clk_reg]
 
 set core_inputs [get_ports {sc_valid sc_data[*] sc_start sc_slot sc_first sc_last sc_head sc_tail sc_tag[*]
                             bs_ready rst_core_n scan_in[*]}]
-set core_outputs [get_ports {sc_ready bs_valid bs_data[*] bs_count[*] bs_tag[*] bs_slot bs_last scan_out[*]}]
+set core_outputs [get_ports {sc_ready bs_valid bs_data[*] bs_count[*] bs_tag[*] bs_slot bs_last
+                             scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                             scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+                             scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core_edge -max 2000 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max 2000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] rst_reg_n}]
-set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+# Chain 0 ends on the register port's flops, so its output counts from clk_reg.
+set reg_outputs [get_ports {reg_ack reg_rdata[*] scan_out[0]}]
 set_input_delay {*}$reg_edge -max 2000 $reg_inputs
 set_input_delay {*}$reg_edge -min 0 $reg_inputs
 set_output_delay {*}$reg_edge -max 2000 $reg_outputs

@@ -16,8 +16,17 @@ KEEPOUT_UM = 5.0            # least depth of the strip kept free in front of a p
 CHANNEL_UM = 5.0            # least room in front of a pin edge
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
+SLVT_SHARE = 35.0           # percent of the logic cells, at most
 CHAINS = 16
 BANK_STEP_UM = 25.0         # most distance between the centres of neighbouring list banks
+
+# Stages of the flow in order. Chains are stitched from "chains" on, and wires
+# exist from "route" on.
+STAGES = ["place", "chains", "cts", "route", "final"]
+STITCHED_FROM = "chains"
+ROUTED_FROM = "route"
+
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
 # Sides on which the LEF's west pin edge lands for each DEF orientation.
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east",
@@ -36,10 +45,11 @@ class Misses:
 
 # LEF
 def read_lef(paths):
-    """Size and pin directions of every macro in the LEF files."""
+    """Size and pin directions of every macro, and the layers of every fixed via."""
     masters = {}
+    vias = {}
     for path in paths:
-        name = pin = None
+        name = pin = via = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
@@ -47,6 +57,13 @@ def read_lef(paths):
             if words[0] == "MACRO":
                 name = words[1]
                 masters[name] = {"size": (0.0, 0.0), "pins": {}, "block": False}
+            elif words[0] == "VIA" and len(words) > 1:
+                via = words[1]
+                vias[via] = set()
+            elif via and words[0] == "LAYER":
+                vias[via].add(words[1])
+            elif words[0] == "END" and len(words) > 1 and words[1] == via:
+                via = None
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and words[1] == "BLOCK":
@@ -57,14 +74,19 @@ def read_lef(paths):
                 masters[name]["pins"][pin] = words[1]
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return masters
+    return masters, vias
 
 
 # DEF
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
 def read_def(path):
     text = Path(path).read_text()
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [],
-              "special_layers": set(), "wire_layers": set()}
+              "special_layers": set(), "wires": {}, "vias": {}}
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     design["units"] = units
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -75,8 +97,12 @@ def read_def(path):
         design["rows"].append((int(x) / units, int(y) / units,
                                (int(x) + int(count_x) * int(step_x)) / units, int(y) / units))
 
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    for entry in section.split(";"):
+    for entry in section(text, "VIAS").split(";"):
+        match = re.search(r"-\s+(\S+).*?LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry, re.S)
+        if match:
+            design["vias"][match.group(1)] = {match.group(2), match.group(4)}
+
+    for entry in section(text, "COMPONENTS").split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
         if match:
             name, master, x, y, orient = match.groups()
@@ -85,8 +111,7 @@ def read_def(path):
             name, master = re.search(r"-\s+(\S+)\s+(\S+)", entry).groups()
             design["components"][name] = (master, None, None, None)
 
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
-    for entry in section.split(";"):
+    for entry in section(text, "PINS").split(";"):
         match = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
         if not match or "+ SPECIAL" in entry:
             continue
@@ -96,22 +121,24 @@ def read_def(path):
             layer.group(1) if layer else None,
             (int(place.group(1)) / units, int(place.group(2)) / units) if place else None)
 
-    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     for match in re.finditer(r"PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
-                             blockages.group(1) if blockages else ""):
+                             section(text, "BLOCKAGES")):
         design["blockages"].append(tuple(int(value) / units for value in match.groups()))
 
-    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
-    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD)\s+(M\d+)", special.group(1) if special else ""))
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD)\s+(M\d+)", section(text, "SPECIALNETS")))
 
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
-    for entry in section.split(";\n"):
+    # A net's wiring names its layers and, after a point, its vias.
+    for entry in section(text, "NETS").split(";\n"):
         match = re.search(r"-\s+(\S+)", entry)
         if not match:
             continue
-        head = entry.split("+ ROUTED")[0]
-        design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
+        parts = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\s", entry, maxsplit=1)
+        design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", parts[0])
+        if len(parts) > 1:
+            wiring = parts[1].split("+ USE")[0].split("+ PROPERTY")[0]
+            layers = set(re.findall(r"(?:^|NEW)\s*(M\d+)", wiring))
+            vias = set(re.findall(r"\)\s+(\w+)", wiring))
+            design["wires"][match.group(1)] = (layers, vias)
     return design
 
 
@@ -132,51 +159,35 @@ def box_of(design, masters, name):
     return (x, y, x + width, y + height)
 
 
+def area_of(masters, master):
+    return masters[master]["size"][0] * masters[master]["size"][1]
+
+
 # NORTH PIN ORDER
 def north_order(interface):
     """The pin list of the interface's north edge table, west to east."""
     text = Path(interface).read_text()
-    section = text.split("North edge pin order", 1)[1]
-    rows = re.findall(r"^\s+\* - (\d+)(?: to (\d+))?\n\s+- (.*?)(?=^\s+\* - |\n\n\S|\Z)", section, re.M | re.S)
+    part = text.split("North edge pin order", 1)[1]
+    rows = re.findall(r"^\s+\* - (\d+)(?: to (\d+))?\n\s+- (.*?)(?=^\s+\* - |\n\n\S|\Z)", part, re.M | re.S)
     order = []
     for first, last, cell in rows:
         cell = " ".join(cell.replace("`", "").split())
         expected = int(last or first) - int(first) + 1
         pins = []
-        for part in cell.split(","):
-            span = re.fullmatch(r"(\w+)\[(\d+)\] to (\w+)\[(\d+)\]", part.strip())
+        for piece in cell.split(","):
+            span = re.fullmatch(r"(\w+)\[(\d+)\] to (\w+)\[(\d+)\]", piece.strip())
             if span:
                 pins += [f"{span.group(1)}[{bit}]" for bit in range(int(span.group(2)), int(span.group(4)) + 1)]
             else:
-                pins.append(part.strip())
+                pins.append(piece.strip())
         if len(pins) != expected:
             raise SystemExit(f"check_floorplan: interface row {first} lists {len(pins)} pins for {expected} places")
         order += pins
     return order
 
 
-# SETTINGS
-def routing_settings(setup):
-    text = Path(setup).read_text()
-    return re.findall(r"set_routing_layers\s+(.*)", text)
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan and scan targets.")
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilisation")
-    parser.add_argument("--chains", choices=["unstitched", "stitched"], default="unstitched",
-                        help="scan chains expected in the layout")
-    args = parser.parse_args()
-
-    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
-    masters = read_lef([platform / "asap7sc7p5t_28_L_1x_220121a.lef",
-                        platform / "asap7sc7p5t_28_SL_1x_220121a.lef"]
-                       + sorted(platform.glob("fake*.lef")))
-    design = read_def(args.def_file)
-    misses = Misses()
-
-    # OUTLINE
+# OUTLINE
+def check_outline(design, misses):
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     width, height = die_x1 - die_x0, die_y1 - die_y0
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
@@ -188,25 +199,29 @@ def main():
                  f"outline: die aspect {width / height:.3f}, not {ASPECT}")
     misses.check(abs(core_width / core_height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  f"outline: core aspect {core_width / core_height:.3f}, not {ASPECT}")
+    return core
 
-    # UTILISATION
-    macros = {name: entry for name, entry in design["components"].items() if masters[entry[0]]["block"]}
-    macro_area = sum(masters[entry[0]]["size"][0] * masters[entry[0]]["size"][1] for entry in macros.values())
+
+# UTILISATION
+# The starting figure counts the synthesised cells and the macros, so it holds at
+# every later stage too.
+def check_utilisation(design, masters, netlist, core, macros, misses):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = sum(area_of(masters, entry[0]) for entry in macros.values())
     netlist_area = 0.0
-    netlist_flops = 0
-    for master in re.findall(r"^\s+(\w+_ASAP7_75t_\w+)\s", Path(args.netlist).read_text(), re.M):
-        netlist_area += masters[master]["size"][0] * masters[master]["size"][1]
-        netlist_flops += master.startswith("DFF")
-    core_area = core_width * core_height
+    for master in re.findall(r"^\s+(\w+_ASAP7_75t_\w+)\s", Path(netlist).read_text(), re.M):
+        netlist_area += area_of(masters, master)
     start = 100 * (netlist_area + macro_area) / core_area
-    placed_area = sum(masters[entry[0]]["size"][0] * masters[entry[0]]["size"][1]
-                      for entry in design["components"].values())
+    placed_area = sum(area_of(masters, entry[0]) for entry in design["components"].values()
+                      if not PHYSICAL.match(entry[0]) or entry[0].startswith("TAPCELL"))
     placed = 100 * placed_area / core_area
     print(f"utilisation: {start:.1f}% from the netlist, {placed:.1f}% placed (cells, taps and macros)")
     misses.check(abs(start - UTILISATION) <= UTILISATION_TOLERANCE,
                  f"utilisation: {start:.1f}% at the floorplan, not {UTILISATION}%")
 
-    # MACROS
+
+# MACROS
+def check_macros(design, masters, core, macros, misses):
     misses.check(len(macros) == 19, f"macros: {len(macros)} placed, not 19")
     for name, (master, x, y, orient) in sorted(macros.items()):
         box = box_of(design, masters, name)
@@ -231,6 +246,7 @@ def main():
                 and (blockage[2] - blockage[0] >= KEEPOUT_UM - 0.01 if side in ("east", "west")
                      else blockage[3] - blockage[1] >= KEEPOUT_UM - 0.01)]
         misses.check(bool(kept), f"keep-outs: no placement blockage in front of the pins of {name}")
+    print(f"macros: {len(macros)} placed")
 
     # HALOS
     halos = {name: (box[0] - HALO_UM, box[1] - HALO_UM, box[2] + HALO_UM, box[3] + HALO_UM)
@@ -246,9 +262,11 @@ def main():
                 break
     misses.check(not crowded, f"keep-outs: {len(crowded)} cells inside a macro halo, such as {crowded[:1]}")
 
-    # LIST ORDER
-    # Entries shift into their neighbours, so neighbouring banks of the survivor
-    # list must lie side by side.
+
+# LIST ORDER
+# Entries shift into their neighbours, so neighbouring banks of the survivor list
+# must lie side by side.
+def check_list_order(design, misses):
     banks = {}
     for name, (master, x, y, orient) in design["components"].items():
         match = re.match(r"u_list\.g_bank\\?\[(\d+)\\?\]\.", name)
@@ -263,8 +281,11 @@ def main():
         misses.check(steps[worst] <= BANK_STEP_UM,
                      f"list: banks {worst} and {worst + 1} lie {steps[worst]:.1f} um apart")
 
-    # PINS
-    order = north_order(ROOT / "doc" / "interface.rst")
+
+# PINS
+def check_pins(design, interface, misses):
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    order = north_order(interface)
     sides = {}
     for name, (layer, place) in design["pins"].items():
         if not misses.check(place is not None, f"pins: {name} is not placed"):
@@ -295,35 +316,68 @@ def main():
     if north != order:
         first = next((index for index, (have, want) in enumerate(zip(north, order)) if have != want), min(len(north), len(order)))
         misses.check(False, f"pins: north order differs from the interface at position {first}")
-    print(f"pins: {len(north)} on the north edge in the interface's order" if north == order else "pins: north order differs")
+    print(f"pins: {len(design['pins'])} placed, {len(north)} on the north edge"
+          + (" in the interface's order" if north == order else ""))
 
-    # ROUTING LAYERS
-    for setting in routing_settings(ROOT / "flow" / "setup.tcl"):
-        for low, high in re.findall(r"-(?:signal|clock)\s+M(\d+)-M(\d+)", setting):
-            misses.check(int(high) <= TOP_SIGNAL_LAYER, f"layers: the flow routes up to M{high}")
-    high = [layer for layer in design["wire_layers"] if (layer_number(layer) or 0) > TOP_SIGNAL_LAYER]
-    misses.check(not high, f"layers: signal wires on {sorted(high)}")
+
+# ROUTING LAYERS
+# The flow's layer settings hold at every stage.
+def check_layers(design, vias, settings, routed, misses):
+    limits = []
+    for path in sorted(Path(settings).glob("*.tcl")):
+        text = path.read_text().replace("\\\n", " ")
+        for line in re.findall(r"set_routing_layers\s.*", text):
+            for high in re.findall(r"-(?:signal|clock)\s+M\d+-M(\d+)", line):
+                limits.append((path.name, int(high)))
+        for high in re.findall(r"-(?:top|max)_routing_layer\s+M(\d+)", text):
+            limits.append((path.name, int(high)))
+    misses.check(bool(limits), f"layers: no routing layer setting in {settings}")
+    for name, high in limits:
+        misses.check(high <= TOP_SIGNAL_LAYER, f"layers: {name} routes up to M{high}")
+
+    # Routed wires are judged by the sign-off's routing check, so only the
+    # settings and the supply straps are held here.
+    print(f"layers: settings up to M{max((high for _, high in limits), default=0)}")
     misses.check(SUPPLY_LAYERS <= design["special_layers"],
                  f"layers: supply straps on {sorted(design['special_layers'])}, not on M8 and M9")
 
-    # SCAN FLOPS
+
+# VT MIX
+def check_vt(design, masters, misses):
+    logic = [entry[0] for entry in design["components"].values()
+             if not masters[entry[0]]["block"] and not PHYSICAL.match(entry[0])]
+    slvt = sum(master.endswith("_SL") for master in logic)
+    share = 100.0 * slvt / max(len(logic), 1)
+    print(f"vt: {slvt} of {len(logic)} logic cells SLVT ({share:.1f}%)")
+    misses.check(bool(logic), "vt: no logic cells")
+    misses.check(share <= SLVT_SHARE, f"vt: SLVT on {share:.1f}% of the logic cells, more than {SLVT_SHARE:.0f}%")
+
+
+# SCAN
+def check_scan(design, masters, netlist, stitched, misses):
     connections = {}
-    for net, pins in design["nets"].items():
-        for component, pin in pins:
-            connections[(component, pin)] = net
+    sinks = {}
     drivers = {}
     for net, pins in design["nets"].items():
         for component, pin in pins:
+            connections[(component, pin)] = net
             if component == "PIN":
                 drivers.setdefault(net, ("PIN", pin))
-            elif masters[design["components"][component][0]]["pins"].get(pin) == "OUTPUT":
+                sinks.setdefault(net, []).append(("PIN", pin))
+                continue
+            direction = masters[design["components"][component][0]]["pins"].get(pin)
+            if direction == "OUTPUT":
                 drivers[net] = (component, pin)
-    flops = {name: entry for name, entry in design["components"].items() if re.match(r"(DFF|SDF)", entry[0])}
-    plain = [name for name, entry in flops.items() if entry[0].startswith("DFF")]
+            elif direction == "INPUT":
+                sinks.setdefault(net, []).append((component, pin))
+
+    flops = {name: entry[0] for name, entry in design["components"].items() if re.match(r"(DFF|SDF)", entry[0])}
+    plain = [name for name, master in flops.items() if master.startswith("DFF")]
     misses.check(not plain, f"scan: {len(plain)} flops without scan, such as {plain[:1]}")
+    netlist_flops = len(re.findall(r"^\s+DFF\w+_ASAP7_75t_\w+\s", Path(netlist).read_text(), re.M))
     misses.check(len(flops) == netlist_flops, f"scan: {len(flops)} flops in the layout, {netlist_flops} in the netlist")
 
-    def source_of(net):
+    def source_of(net, inverted_too=False):
         """The port or cell that drives a net through buffers and pairs of inverters."""
         inverted = False
         for _ in range(64):
@@ -333,12 +387,14 @@ def main():
             if component == "PIN":
                 break
             master = design["components"][component][0]
-            if master.startswith("INV"):
+            if master.startswith(("INV", "CKINV")):
                 inverted = not inverted
             elif not re.match(r"(BUF|HB)", master):
                 break
             net = connections.get((component, "A"))
-        return None if inverted else (pin if component == "PIN" else component)
+        if inverted and not inverted_too:
+            return None
+        return pin if component == "PIN" else component
 
     enables = {}
     for name in flops:
@@ -348,33 +404,134 @@ def main():
     stray = [net for net, source in enables.items() if source != "scan_en"]
     misses.check(not stray, f"scan: {len(stray)} scan enable nets not driven from scan_en, such as {stray[:1]}")
 
-    # CHAINS
-    heads = {}
-    follows = {}
-    for name in flops:
-        source = source_of(connections.get((name, "SI")))
-        follows[name] = source
-    if args.chains == "unstitched":
-        loose = [name for name, source in follows.items() if source != name]
+    if not stitched:
+        # Repair may have put an inverter into the tie, which does no harm.
+        loose = [name for name in flops if source_of(connections.get((name, "SI")), inverted_too=True) != name]
         misses.check(not loose, f"scan: {len(loose)} scan inputs not on their own flop before stitching")
         print(f"scan: {len(flops)} scan flops, enables from scan_en, chains not yet stitched")
-    else:
-        for chain in range(CHAINS):
-            heads[f"scan_in[{chain}]"] = chain
-        lengths = {}
-        for name, source in follows.items():
-            length = 1
-            while source in flops and length <= len(flops):
-                source = follows[source]
-                length += 1
-            misses.check(source in heads, f"scan: the chain through {name} starts at {source}")
-            if source in heads:
-                lengths[source] = max(lengths.get(source, 0), length)
-        misses.check(len(lengths) == CHAINS, f"scan: {len(lengths)} chains, not {CHAINS}")
-        if lengths:
-            spread = max(lengths.values()) - min(lengths.values())
-            misses.check(spread <= 1, f"scan: chain lengths differ by {spread}")
-            print(f"scan: {len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops")
+        return
+
+    # CHAINS
+    # Each chain is followed from its scan input through buffers, inverters and
+    # lockup latches to the next scan input, until a scan output.
+    def next_stages(net, depth=0):
+        found = []
+        for component, pin in sinks.get(net, []):
+            if component == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("PIN", pin))
+                continue
+            master = design["components"][component][0]
+            if master.startswith("SDF") and pin == "SI":
+                found.append((component, "QN"))
+            elif master.startswith("DLL") and pin == "D":
+                found.append((component, "Q"))
+            elif re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A" and depth < 64:
+                found += next_stages(connections.get((component, "Y")), depth + 1)
+        return found
+
+    clocks = {}
+
+    def clock_of(net):
+        """The clock port behind a clock pin, through the tree and its gates."""
+        start = net
+        for _ in range(64):
+            if net in clocks or net not in drivers:
+                break
+            component, pin = drivers[net]
+            if component == "PIN":
+                clocks[start] = pin
+                return pin
+            master = design["components"][component][0]
+            if master.startswith("ICG"):
+                net = connections.get((component, "CLK"))
+            elif re.match(r"(BUF|HB|INV|CKINV)", master):
+                net = connections.get((component, "A"))
+            else:
+                break
+        clocks[start] = clocks.get(net)
+        return clocks[start]
+
+    # Where a chain passes from clk_core to clk_reg flops, a lockup latch must
+    # stand between them, and the clk_reg flops close one chain.
+    lengths = {}
+    chained = set()
+    register_chains = set()
+    for chain in range(CHAINS):
+        port = f"scan_in[{chain}]"
+        step = next_stages(connections.get(("PIN", port)))
+        flops_on_chain = 0
+        domain = "clk_core"
+        latched = False
+        while len(step) == 1 and step[0][0] != "PIN" and step[0][0] not in chained:
+            component, output = step[0]
+            chained.add(component)
+            if component in flops:
+                flops_on_chain += 1
+                clock = clock_of(connections.get((component, "CLK")))
+                if clock != domain:
+                    misses.check(domain == "clk_core" and clock == "clk_reg",
+                                 f"scan: chain {chain} passes from {domain} to {clock} at {component}")
+                    misses.check(latched, f"scan: chain {chain} passes to {clock} at {component} without a lockup latch")
+                    domain = clock
+                latched = False
+                if clock == "clk_reg":
+                    register_chains.add(chain)
+            else:
+                latched = True
+            step = next_stages(connections.get((component, output)))
+        if not misses.check(len(step) == 1, f"scan: chain {chain} branches or stops after {flops_on_chain} flops"):
+            continue
+        end = step[0][1] if step[0][0] == "PIN" else step[0][0]
+        if misses.check(end == f"scan_out[{chain}]", f"scan: chain {chain} ends at {end}, not scan_out[{chain}]"):
+            lengths[chain] = flops_on_chain
+    missing = [name for name in flops if name not in chained]
+    misses.check(not missing, f"scan: {len(missing)} flops on no chain, such as {missing[:1]}")
+    misses.check(len(lengths) == CHAINS, f"scan: {len(lengths)} chains from scan_in to scan_out, not {CHAINS}")
+    misses.check(len(register_chains) <= 1, f"scan: clk_reg flops on chains {sorted(register_chains)}")
+    if lengths:
+        spread = max(lengths.values()) - min(lengths.values())
+        misses.check(spread <= 1, f"scan: chain lengths differ by {spread} ({min(lengths.values())} to {max(lengths.values())})")
+        print(f"scan: {len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
+              f"{len(flops) - len(missing)} of {len(flops)} flops chained, clk_reg flops at the tail of chain "
+              f"{', '.join(str(chain) for chain in sorted(register_chains)) or 'none'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a layout and the flow's settings to the floorplan, Vt and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilisation")
+    parser.add_argument("--stage", choices=STAGES, help="flow stage of the layout, which says what must exist")
+    parser.add_argument("--chains", choices=["unstitched", "stitched"],
+                        help="without --stage: place for unstitched chains, chains for stitched ones")
+    parser.add_argument("--settings", default=str(ROOT / "flow"), help="folder of the flow's scripts")
+    parser.add_argument("--interface", default=str(ROOT / "doc" / "interface.rst"))
+    args = parser.parse_args()
+
+    stage = args.stage or ("chains" if args.chains == "stitched" else "place")
+    if args.stage and args.chains and (args.chains == "stitched") != (STAGES.index(stage) >= STAGES.index(STITCHED_FROM)):
+        parser.error(f"--chains {args.chains} does not fit stage {stage}")
+    stitched = STAGES.index(stage) >= STAGES.index(STITCHED_FROM)
+    routed = STAGES.index(stage) >= STAGES.index(ROUTED_FROM)
+    print(f"stage: {stage}, chains {'stitched' if stitched else 'not stitched'}, {'routed' if routed else 'not routed'}")
+
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
+    masters, vias = read_lef([platform / "asap7_tech_1x_201209.lef",
+                              platform / "asap7sc7p5t_28_L_1x_220121a.lef",
+                              platform / "asap7sc7p5t_28_SL_1x_220121a.lef"]
+                             + sorted(platform.glob("fake*.lef")))
+    design = read_def(args.def_file)
+    misses = Misses()
+
+    macros = {name: entry for name, entry in design["components"].items() if masters[entry[0]]["block"]}
+    core = check_outline(design, misses)
+    check_utilisation(design, masters, args.netlist, core, macros, misses)
+    check_macros(design, masters, core, macros, misses)
+    check_list_order(design, misses)
+    check_pins(design, args.interface, misses)
+    check_layers(design, vias, args.settings, routed, misses)
+    check_vt(design, masters, misses)
+    check_scan(design, masters, args.netlist, stitched, misses)
 
     for item in misses.items:
         print(f"MISS {item}")

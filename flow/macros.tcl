@@ -21,9 +21,28 @@ proc place_on_grid {inst x y orientation} {
   set y [expr {floor($y / 0.270 + 1e-6) * 0.270}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 
+  # The pins' wires leave on M5, whose tracks run 48 nm apart from 12 nm. The
+  # macro moves by a few nanometres so that the nearest track outside its pin
+  # edge lies 12 nm from it. A track on the pins themselves draws vias that come
+  # too close to the fakeregfile's supply bars just behind them.
+  set box [$inst getBBox]
+  set pitch 48
+  if {$orientation eq "MY"} {
+    set shift [expr {-[$box xMax] % $pitch}]
+  } else {
+    set shift [expr {(24 - [$box xMin]) % $pitch}]
+  }
+  if {$shift > $pitch / 2} {
+    set shift [expr {$shift - $pitch}]
+  }
+  if {[$box xMin] + $shift < [[$::block getCoreArea] xMin]} {
+    incr shift $pitch
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {[lindex [$inst getLocation] 0] + $shift}] [lindex [$inst getLocation] 1]
+
   set box [$inst getBBox]
   set core [$::block getCoreArea]
-  set pitch 48
   set back_x [expr {max(0, [$box xMax] - [$core xMax])}]
   set back_y [expr {max(0, [$box yMax] - [$core yMax])}]
   if {$back_x || $back_y} {

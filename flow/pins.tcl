@@ -107,19 +107,29 @@ spread_pins $west_pins M4 \
 
 # SOUTH
 # Test pins share the channels between the backpointer macros, each chain's input
-# beside its output.
-set south_pins {scan_en scan_mode}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+# beside its output. The first and last stretches are the columns' channels, and
+# the slits between macros placed back to back have no room for a wire.
+set channels {}
+foreach span [lrange [free_spans $south_touching $core_x0 $core_x1] 1 end-1] {
+  if {[lindex $span 1] - [lindex $span 0] >= 4 * $dbu} {
+    lappend channels $span
+  }
+}
+if {![llength $channels]} {
+  error "pins: no channel between the backpointer macros for the scan pins"
 }
 
-# The first and last stretches are the columns' channels.
-set channels [lrange [free_spans $south_touching $core_x0 $core_x1] 1 end-1]
-set share [expr {int(ceil(double([llength $south_pins]) / [llength $channels]))}]
+set chains 16
+set per_channel [expr {int(ceil(double($chains) / [llength $channels]))}]
+set chain 0
 foreach span $channels {
-  set group [lrange $south_pins 0 [expr {$share - 1}]]
-  set south_pins [lrange $south_pins $share end]
-  if {![llength $group]} break
+  set group {}
+  if {$chain == 0} {
+    set group {scan_en scan_mode}
+  }
+  for {set last [expr {min($chain + $per_channel, $chains)}]} {$chain < $last} {incr chain} {
+    lappend group "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
   spread_pins $group M5 \
     [expr {double([lindex $span 0]) / $dbu + 1.0}] \
     [expr {double([lindex $span 1]) / $dbu - 1.0}] south

@@ -12,15 +12,18 @@ set dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp33
 proc read_libraries {} {
   define_corners ss ff
   foreach {corner pvt} {ss SS ff FF} {
+    set ::corner_libraries($corner) {}
     foreach vt {LVT SLVT} {
       foreach group [list INVBUF_${vt}_${pvt}_nldm_220122.lib.gz SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
                           AO_${vt}_${pvt}_nldm_211120.lib.gz OA_${vt}_${pvt}_nldm_211120.lib.gz \
                           SEQ_${vt}_${pvt}_nldm_220123.lib] {
         read_liberty -corner $corner $::platform/lib/NLDM/asap7sc7p5t_$group
+        lappend ::corner_libraries($corner) $::platform/lib/NLDM/asap7sc7p5t_$group
       }
     }
     foreach macro $::macro_names {
       read_liberty -corner $corner $::platform/lib/NLDM/$macro.lib
+      lappend ::corner_libraries($corner) $::platform/lib/NLDM/$macro.lib
     }
   }
 }
@@ -36,11 +39,28 @@ proc read_layouts {} {
 }
 
 # CONSTRAINTS
+# Where the stage names them, the shift constraints are timed too, at both
+# corners in scenes of their own. In shift the two clocks are one, so paths
+# between their trees have hold checks there.
 proc read_constraints {} {
+  set_mode func
   read_sdc $::env(FLOW_SDC)
 
-  # The flow leaves the test inputs free, so that shift paths are built and timed too.
+  # The flow leaves the test inputs free, so that shift paths are built and timed
+  # too, and the clock gates pass the clock in both modes.
   unset_case_analysis [get_ports {scan_en scan_mode}]
+
+  if {[info exists ::env(FLOW_SHIFT_SDC)]} {
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    set_mode shift
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    if {![info exists ::shift_scenes]} {
+      define_scene ss_shift -mode shift -liberty $::corner_libraries(ss)
+      define_scene ff_shift -mode shift -liberty $::corner_libraries(ff)
+      set ::shift_scenes {ss_shift ff_shift}
+    }
+    set_mode func
+  }
 }
 
 # WIRES

@@ -2,14 +2,16 @@ include = "signoff/beam_decoder.limits.toml"
 design = "design.json"
 patience = 3
 
-# The layout judged: -D layout=... points at an earlier stage while working.
+# The files judged; -D points them at a snapshot or an earlier stage while working.
 [vars]
+netlist = "build/flow/synth/beam_decoder.v"
 layout = "build/flow/final/beam_decoder.def"
+stream = "build/flow/gds/beam_decoder.gds"
 
 [files]
-synth = "build/flow/synth/beam_decoder.v"
+synth = "$netlist"
 def = "$layout"
-gds = "build/flow/final/beam_decoder.gds"
+gds = "$stream"
 
 # MACROS
 [[macro]]
@@ -73,3 +75,15 @@ reason = "byte address bits below the word, which the register map ignores"
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a writable bit above 15"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where chain 0 passes from the clk_core flops to the clk_reg flops"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains after placement; functional mode holds the shift enable low"

@@ -31,17 +31,22 @@ cases_current() {
 }
 
 # FUNCTION
-check signoff-function signoff run signoff/beam_decoder.toml --only lock,design,bench,mutants \
+check signoff-function signoff run signoff/beam_decoder.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci-function -j 8
 check model-self-test python3 model/beam_model.py --self-test
 check cases-current cases_current
 check unit-benches bash tests/unit/run_all.sh
 check four-state-reset make bench-xstate
 
-# LAYOUT THROUGH PLACEMENT
+# LAYOUT THROUGH ROUTING
 check flow-place make place
 check signoff-early make early
-check floorplan-targets make check
+check flow-route make finish
+check route-results make check-route
+check layout-targets make targets
+check layout-targets-fail make targets-bad
+check scan-shift make scan-shift
+check equivalence make equiv
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
