@@ -82,8 +82,8 @@ Pins
 * West: the register port, resets and clocks in the gap of the west column,
   with the clocks at its centre, on M4.
 * South: ``scan_en``, ``scan_mode`` and the 16 chain inputs and outputs, each
-  chain's input beside its output, in the channels between the backpointer
-  macros.
+  chain's input beside its output, in the two 10 um channels between the
+  facing backpointer macros.
 
 Placement
 ---------
@@ -108,18 +108,36 @@ Power grid
 Clocking
 --------
 
-``clk_core`` enters at the west gap and has one tree. The plan puts the SRAM
-clock pins on balanced branches that arrive 40 to 60 ps ahead of the
-registers that drive the SRAM inputs. That meets most of the macros' 50 ps
-hold at FF with skew instead of delay cells, and the write-side setup budget
-carries it. ``clk_reg`` reaches only the register port and has a tree of its
-own. The tree is built in the next stage of the flow, after the scan chains
-are stitched.
+``clk_core`` enters at the west gap and has one tree. The SRAM clock pins
+are taken off the net while the tree is built and then hung on buffered
+branches from earlier points of it, so that they arrive ahead of the
+registers that drive the SRAM inputs. The lead is planned at FF, where hold
+binds: 40 to 60 ps there, which is 65 to 120 ps at SS. That meets most of
+the macros' 50 ps hold at FF with skew instead of delay cells, and the setup
+repair after the tree carries the write side. The two moves macros in the
+corners are the exception (about 27 and 38 ps at FF), since no point of the
+tree is both early enough and near enough.
+
+``clk_reg`` reaches only the register port and has a tree of its own. In
+shift mode both clock ports carry one clock, so nine buffers at the
+``clk_reg`` root delay it to the insertion delay of ``clk_core`` (about
+300 ps at SS). Without them the shift paths between the domains missed hold
+by 118 ps at FF.
+
+The flow repairs setup and hold in both modes after the tree, with the
+constraints read again so that the port budgets follow the tree.
+``flow/clock_report.tcl`` measures the insertion delay, the skew at the
+registers and the SRAM lead. The figures of each run are in ``runs/``.
 
 Scan
 ----
 
 Every flop is swapped for its scan twin after the floorplan, before placement
-timing is judged. Sixteen chains, balanced to within one flop, are stitched by
-location after the first global placement in the next stage of the flow. The
-``clk_reg`` flops sit at the tail of one chain behind a lockup latch.
+timing is judged. Sixteen chains of 891 flops each are stitched by location
+in vertical strips after placement. After the tree, each chain is reordered
+so that flops on the same clock leaf are neighbours, which took the hold
+buffers at the tree from 7,162 to about 1,950. The ``clk_reg`` flops sit at
+the tail of chain 0 behind a lockup latch (``scan_lockup``, transparent low,
+on the ungated ``clk_core``). No chain ends on a synchroniser's first stage,
+because each first stage is followed by its own second stage. ``scan_en``
+gets a buffer tree from the timing repair.

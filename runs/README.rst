@@ -78,3 +78,47 @@ files beside this one.
      - 75,681
      - 12,017 + 28,420
      - ``placed_timing.rst``
+   * - r1
+     - working tree
+     - final, first pass
+     - +69.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 88,555
+     - 
+     - ``clock_tree_hold.rst``
+   * - r2
+     - working tree
+     - final
+     - +24.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 79,813
+     - 
+     - ``clock_tree_hold.rst``
+   * - r3
+     - working tree
+     - final
+     - +16.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 79,359
+     - 
+     - ``clock_tree_hold.rst``
+   * - r4
+     - working tree
+     - final
+     - +16.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 79,431
+     - 
+     - ``clock_tree_hold.rst``

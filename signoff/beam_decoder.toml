@@ -39,6 +39,16 @@ sdc = ["constraints/beam_decoder.sdc"]
 name = "shift"
 sdc = ["constraints/beam_decoder_shift.sdc"]
 
+# TEST PORTS IN FUNCTIONAL MODE
+# The specification budgets the scan ports only in shift. In functional mode the
+# chains hold still, and a fifth of the core period outside is the project's own
+# budget.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1667]
+output_ns = [0.0, 0.1667]
+
 # POWER
 [power]
 workload = "test=workload"
