@@ -34,11 +34,12 @@ Main sizes
      - core plus 1.08 um on each side
      - room for the pins and the power grid's edge
 
-The floorplan script computes the outline from the netlist it is given, so the
-figures above move with the RTL until the RTL freeze fixes them. The plan
-assumed about 13,000 um2 of cells and a core of 317 x 211 um. The first
-synthesis gave fewer cells, which shrinks the west gap and the channels
-between the backpointer macros (see below).
+The outline was fixed at the RTL freeze: a core of 5,647 sites by 753 rows
+(304.938 x 203.310 um) inside a die of 307.098 x 205.470 um (63,099 um2). The
+floorplan script still computes the outline that its netlist would give and
+prints it beside the frozen one. The plan assumed about 13,000 um2 of cells
+and a core of 317 x 211 um. Synthesis gave fewer cells, which shrinks the
+west gap and the channels between the backpointer macros (see below).
 
 Macros
 ------
@@ -99,11 +100,28 @@ Power grid
 ----------
 
 * M1 and M2 rails along the rows.
-* M5 straps, 0.12 um on a 10.8 um pitch, join the rails to the upper grid, and
-  M5 straps on a 5.4 um pitch over each macro pick up its M4 supply bars.
-* M8 straps run with the rails and M9 straps across them, 1.6 um wide on a
-  21.6 um pitch. The block is fed on M9.
+* M5 straps, 0.12 um on a 10.8 um pitch, join the rails to the upper grid.
+  Where rows end in front of a macro's pin edge more than a quarter pitch past
+  the last strap, one more M5 pair runs just inside the row ends, because the
+  SRAM clock buffers sit there (nine pairs at the frozen outline).
+* Over each macro, M5 straps pick up its M4 supply bars: 0.12 um on a 5.4 um
+  pitch over the moves and backpointer macros, and 0.216 um on a 2.7 um pitch
+  over the stays macros and the beam register files, which draw ten to twenty
+  times the core's power per area. The macro halo is 0.1 um north and south,
+  so that the straps reach the facing bars of stacked macros.
+* M8 straps run with the rails, 0.576 um wide on a 10.8 um pitch. The via
+  stacks from M5 leave M6 pads as tall as the M8 strap is wide, and the deck
+  allows M6 at most 0.64 um across.
+* M9 straps run across them, 1.6 um wide on a 10.8 um pitch. The block is fed
+  on M9.
 * No signal is routed above M7.
+
+The static drop is judged with the specification's macro powers (4 mW for
+each ``fakeram7_256x256`` and 2 mW for each other macro, on top of their
+Liberty power) and the block fed over its M9 straps. ``flow/ir_estimate.tcl``
+gives the same figure as the sign-off's drop check from a power report, and
+rebuilds a trial grid on an existing layout, so that a grid can be judged
+without a new flow run.
 
 Clocking
 --------

@@ -343,3 +343,16 @@ K is set at the first synthesis to the multiple of 4 from 64 to 128 whose
 cell count comes nearest 80,000. Every such K meets the 160-cycle step,
 because the step takes ``max(5K/4, 128)`` cycles. Values above 128 do not fit
 the backpointer row. The count and the choice are recorded in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit fad0229, the last change to ``rtl/``. The runs
+to the routed layout and the coverage of the testbench (100% of lines and
+99.6% of branches) called for no further change. From here on an RTL change
+needs a reason from a report, a review or a failing test, and is recorded in
+``runs/``.
+
+The outline is frozen with it: a die of 307.098 x 205.470 um (63,099 um2),
+1.5:1 with the long edge north, whose core of 304.938 x 203.310 um held the
+synthesised netlist and the macros at 62.0% at the floorplan.

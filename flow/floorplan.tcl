@@ -34,10 +34,18 @@ set margin 1.08
 set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set sites [expr {round(sqrt($core_area * $aspect) / $site_width)}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %d sites by %d rows at %.0f%%" \
+        $cell_area $macro_area $sites $rows [expr {$utilisation * 100}]]
+
+# The outline was fixed at the RTL freeze from the netlist of that day: 5,647
+# sites by 753 rows. A later netlist keeps it, and the log shows how far its own
+# figure has moved.
+set sites 5647
+set rows 753
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-        $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: core %.3f x %.3f um, %.1f%% used by this netlist" $core_width $core_height \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
