@@ -17,7 +17,7 @@ include tools/checks.mk
 
 SHELL := /bin/bash
 
-.PHONY: synth floorplan place chains cts route finish gds check-route early check picture signoff ci
+.PHONY: synth floorplan place chains cts route finish gds check-route ir-estimate early check picture signoff ci
 
 # STAGE RUNS
 # A stage runs again only when the contents of its inputs or its command differ
@@ -125,6 +125,17 @@ $(eval $(call stage_report,final,$(TOP)))
 # Fails on what the router and the timer left, unless signoff/pending lists it.
 check-route: $(FLOW)/final/report/final.summary
 	python3 flow/check_route.py --report $(FLOW)/final/report --route $(FLOW)/route --pending signoff/pending
+
+# IR-DROP ESTIMATE
+# The static drop of the final layout from a sign-off power report, in
+# minutes. OpenROAD reads the DEF, since it cannot read the stage databases.
+POWER_REPORT ?= build/signoff/beam_decoder/power/instances.tsv
+
+ir-estimate: $(FLOW)/final/$(TOP).odb
+	mkdir -p $(FLOW)/ir
+	FLOW_IN=$(FLOW)/final/$(TOP).def FLOW_POWER=$(POWER_REPORT) FLOW_OUT=$(FLOW)/ir THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/ir_estimate.tcl > $(FLOW)/ir/log 2>&1
+	cat $(FLOW)/ir/ir_estimate.summary
 
 # EARLY SIGN-OFF
 # Constraints of both modes and the taps, judged on the placed layout.
