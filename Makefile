@@ -17,7 +17,7 @@ include tools/checks.mk
 
 SHELL := /bin/bash
 
-.PHONY: synth floorplan place chains cts route finish gds check-route ir-estimate early check picture signoff ci
+.PHONY: synth floorplan place chains cts route finish gds check-route ir-estimate early check picture picture-final signoff ci
 
 # STAGE RUNS
 # A stage runs again only when the contents of its inputs or its command differ
@@ -152,6 +152,14 @@ picture: $(FLOW)/place/place.odb
 	PICTURE_DEF=$(FLOW)/place/place.def PICTURE_PNG=$(abspath $(FLOW)/picture/place) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/picture.tcl \
 	  > $(FLOW)/picture/log 2>&1
+
+# The README's pictures are these, scaled to 600 pixels wide by ImageMagick.
+picture-final: $(FLOW)/final/$(TOP).odb
+	mkdir -p $(FLOW)/picture
+	PICTURE_DEF=$(FLOW)/final/$(TOP).def PICTURE_PNG=$(abspath $(FLOW)/picture/final) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/picture.tcl \
+	  > $(FLOW)/picture/final.log 2>&1
+	convert $(FLOW)/picture/final.units.png -resize 600x -colors 64 PNG8:doc/images/final.png
 
 # SIGN-OFF
 # The whole sign-off on the final layout and its GDS, then the project's own checks.

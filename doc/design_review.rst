@@ -89,8 +89,8 @@ Serious findings
      - serious (taken as serious from a lesser doubt)
      - SRAM clock pins on balanced branches that arrive 40 to 60 ps ahead of
        their driving registers, with the write-side setup budgeted.
-     - clock-tree run: hold at FF and the hold-buffer count, recorded in
-       ``runs/`` (next milestone)
+     - clock-tree runs r1 to r4: hold at FF and the hold-buffer count
+       (11,723 down to 3,567), in ``runs/clock_tree_hold.rst``
 
 Finding with no change
 ----------------------
@@ -144,7 +144,8 @@ Lesser findings taken into the plan
      - floorplan check in CI
    * - The comparators alone could exceed the 35% SLVT share.
      - SLVT is limited to the compare path and counted by script.
-     - Vt count at the placed design (next milestone for the final count)
+     - Vt count by ``make targets`` on every stage: 3.4% at the final
+       layout
    * - Steps L-96 to L-65 of a chunk that is not its read's last are decided
        with only 32 to 64 steps of lookahead.
      - The reference model does the same.

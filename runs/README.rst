@@ -122,3 +122,14 @@ files beside this one.
      - 79,431
      - 
      - ``clock_tree_hold.rst``
+   * - r5
+     - 934db09
+     - final, new power grid, frozen outline
+     - +17.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 81,144
+     - 12,546 + 28,420
+     - ``ir_drop.rst``, ``signoff_runs.rst``
