@@ -327,9 +327,13 @@ Clocks, resets and modes
 * Control state, counters, valid bits and handshake flops have a synchronous
   reset. Data registers (list and shadow payload, pipelines, buffers) have
   none.
-* Every register group with an enable is clocked through a ``clock_gate``
-  (ICG cell) whose test enable is ``scan_en``. Every clock-gate enable
-  includes the synchronised reset, so a gated group sees its reset.
+* Register groups with an enable are clocked through a ``clock_gate`` (ICG
+  cell) whose test enable is ``scan_en``: the list, the shadow, the buffers,
+  the pipelines, the contexts and the registers. Every clock-gate enable that
+  serves a group with a reset includes the synchronised reset, so a gated
+  group sees its reset. Some control registers of a few bits (pointers,
+  counters and state in the traceback, packer and sequencer) still hold with
+  a multiplexer instead of a gate, which the plan does not intend.
 * In ``shift`` mode ``scan_en`` is 1 and both clocks carry the 100 MHz shift
   clock. The scan outputs are tied low in the RTL and driven once the flow
   stitches the 16 chains.
