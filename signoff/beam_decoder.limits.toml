@@ -75,3 +75,10 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_cycles_per_step"     # FIGURE cycles_per_step from the sustained run
 max = 160
+
+# OUTLINE
+# Fixed at RTL freeze: 1.5:1 with the long edge north at 62% starting
+# utilization, a die of 307.098 x 205.470 um.
+[[goal]]
+figure = "die_area_um2"
+max = 63100
