@@ -327,13 +327,18 @@ Clocks, resets and modes
 * Control state, counters, valid bits and handshake flops have a synchronous
   reset. Data registers (list and shadow payload, pipelines, buffers) have
   none.
-* Register groups with an enable are clocked through a ``clock_gate`` (ICG
-  cell) whose test enable is ``scan_en``: the list, the shadow, the buffers,
-  the pipelines, the contexts and the registers. Every clock-gate enable that
-  serves a group with a reset includes the synchronised reset, so a gated
-  group sees its reset. Some control registers of a few bits (pointers,
-  counters and state in the traceback, packer and sequencer) still hold with
-  a multiplexer instead of a gate, which the plan does not intend.
+* Every register group with an enable is clocked through a ``clock_gate``
+  (ICG cell) whose test enable is ``scan_en``. Registers that share an enable
+  share a gate. A gate opens only in the cycles in which its group takes a new
+  value, so pointers, counters, valid bits and state flags have gates of their
+  own, down to a single flop, and no register holds its value through a
+  multiplexer. Every clock-gate enable that serves a group with a reset
+  includes the synchronised reset, so a gated group sees its reset.
+* Some registers keep their own output as a data input, by design. A
+  survivor-list entry chooses every insert cycle among itself, its upper
+  neighbours and the candidates, and that choice is the one-cycle insert.
+  The flow's held-register check lists every such register by name and fails
+  on any other.
 * In ``shift`` mode ``scan_en`` is 1 and both clocks carry the 100 MHz shift
   clock. The scan outputs are tied low in the RTL and driven once the flow
   stitches the 16 chains.
@@ -356,6 +361,14 @@ to the routed layout and the coverage of the testbench (100% of lines and
 99.6% of branches) called for no further change. From here on an RTL change
 needs a reason from a report, a review or a failing test, and is recorded in
 ``runs/``.
+
+One change was made after the freeze, for the requirement of clock gating on
+every enabled register group. The control registers of a few bits in the
+score loader, expansion, step sequencer, shadow, traceback, base packer and
+register port had held through multiplexers. Each now has a gate that opens
+exactly when the register changes, and the behaviour at every port is the
+same cycle for cycle, which the testbench, the unit testbenches and the
+equivalence proof check again. ``runs/`` records the change and its cost.
 
 The outline is frozen with it: a die of 307.098 x 205.470 um (63,099 um2),
 1.5:1 with the long edge north, whose core of 304.938 x 203.310 um held the

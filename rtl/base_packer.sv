@@ -86,7 +86,8 @@ module base_packer
   logic        end_beat;                   // the job's end makes a beat
   logic        end_done;
   logic        room;
-  logic        pack_clk;
+  logic        count_clk;
+  logic        pending_clk;
   logic [63:0] count_mask;
 
   assign pack_full = pack_count[5];
@@ -95,39 +96,55 @@ module base_packer
   assign end_done = end_pending && (room || !end_beat);
   assign mv_ready = !end_pending && (room || !pack_full);
 
-  clock_gate u_pack_gate (
+  // One gate for each base position, so a kept base clocks only its own two
+  // flops.
+  for (genvar base = 0; base < 32; base++) begin : g_pack
+    logic       base_clk;
+    logic       base_write;
+    logic [1:0] stored_move;
+
+    assign base_write = kept && (full_push ? base == 0 : pack_count == 6'(base));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (base_write || rst),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      stored_move <= mv_move[1:0];
+    end
+
+    assign pack_data[2 * base +: 2] = stored_move;
+  end
+
+  clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (kept || rst),
+    .enable      (end_done || kept || rst),
     .test_enable (scan_en),
-    .gated_clk   (pack_clk)
+    .gated_clk   (count_clk)
   );
 
-  always_ff @(posedge pack_clk) begin
-    for (int base = 0; base < 32; base++) begin
-      if (full_push ? base == 0 : pack_count == 6'(base)) begin
-        pack_data[2 * base +: 2] <= mv_move[1:0];
-      end
+  always_ff @(posedge count_clk) begin
+    if (rst || end_done) begin
+      pack_count <= '0;
+    end else if (full_push) begin
+      pack_count <= 6'd1;
+    end else begin
+      pack_count <= pack_count + 6'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pack_count <= '0;
-      end_pending <= 1'b0;
-    end else begin
-      if (end_done) begin
-        pack_count <= '0;
-      end else if (full_push) begin
-        pack_count <= 6'd1;
-      end else if (kept) begin
-        pack_count <= pack_count + 6'd1;
-      end
-      if (accept && mv_end) begin
-        end_pending <= 1'b1;
-      end else if (end_done) begin
-        end_pending <= 1'b0;
-      end
-    end
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      ((accept && mv_end) || end_done || rst),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    end_pending <= !rst && accept && mv_end;
   end
 
   // Bits above the count are driven low.
@@ -178,20 +195,49 @@ module base_packer
     assign buffer[entry] = stored_beat;
   end
 
-  always_ff @(posedge clk) begin
+  // BUFFER POINTERS
+  logic buffer_count_clk;
+  logic write_clk;
+  logic read_clk;
+
+  // A push and a pop in one cycle leave the count as it is.
+  clock_gate u_buffer_count_gate (
+    .clk         (clk),
+    .enable      ((buffer_push != buffer_pop) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_count_clk)
+  );
+
+  always_ff @(posedge buffer_count_clk) begin
     if (rst) begin
       buffer_count <= '0;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
+    end else if (buffer_push) begin
+      buffer_count <= buffer_count + 2'd1;
     end else begin
-      buffer_count <= buffer_count + 2'(buffer_push) - 2'(buffer_pop);
-      if (buffer_push) begin
-        write_ptr <= !write_ptr;
-      end
-      if (buffer_pop) begin
-        read_ptr <= !read_ptr;
-      end
+      buffer_count <= buffer_count - 2'd1;
     end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (buffer_push || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_ptr <= !rst && !write_ptr;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (buffer_pop || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_ptr <= !rst && !read_ptr;
   end
 
   // PORT REGISTER
@@ -201,6 +247,7 @@ module base_packer
   logic port_load;
   logic port_ctx;
   logic port_clk;
+  logic valid_clk;
 
   assign port_load = (!bs_valid || bs_ready) && buffer_count != '0;
   assign buffer_pop = port_load;
@@ -221,12 +268,15 @@ module base_packer
     bs_last <= buffer[read_ptr].last;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bs_valid <= 1'b0;
-    end else if (!bs_valid || bs_ready) begin
-      bs_valid <= buffer_count != '0;
-    end
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (!bs_valid || bs_ready || rst),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    bs_valid <= !rst && buffer_count != '0;
   end
 
   // ACCEPTED BEATS

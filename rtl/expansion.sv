@@ -78,29 +78,53 @@ module expansion
   logic         [2:0] phase;
   logic [GROUP_W-1:0] group;
   logic               period_end;
+  logic               group_end;
+  logic               running_clk;
+  logic               phase_clk;
+  logic               group_clk;
 
-  assign period_end = running && phase == 3'd4 && group == LAST_GROUP;
+  assign group_end = running && phase == 3'd4;
+  assign period_end = group_end && group == LAST_GROUP;
   assign idle = !running || period_end;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      running <= 1'b0;
+  clock_gate u_running_gate (
+    .clk         (clk),
+    .enable      (start || period_end || rst),
+    .test_enable (scan_en),
+    .gated_clk   (running_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
+    running <= !rst && start;
+  end
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (start || running || rst),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    if (rst || start || phase == 3'd4) begin
       phase <= '0;
+    end else begin
+      phase <= phase + 1'b1;
+    end
+  end
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (start || group_end || rst),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    if (rst || start) begin
       group <= '0;
-    end else if (start) begin
-      running <= 1'b1;
-      phase <= '0;
-      group <= '0;
-    end else if (running) begin
-      if (phase == 3'd4) begin
-        phase <= '0;
-        group <= group + 1'b1;
-        if (group == LAST_GROUP) begin
-          running <= 1'b0;
-        end
-      end else begin
-        phase <= phase + 1'b1;
-      end
+    end else begin
+      group <= group + 1'b1;
     end
   end
 

@@ -52,8 +52,17 @@ module register_block
   // The acknowledge is not cleared by rst while the request is still high.
   // An access acknowledged before a core reset is then not made again after
   // it, and rst only holds back an access that has not been made.
-  always_ff @(posedge clk) begin
-    ack_core <= req_sync && (ack_core || !rst);
+  logic ack_clk;
+
+  clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (!req_sync || !rst),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    ack_core <= req_sync;
   end
 
   // MARGIN

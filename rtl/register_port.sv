@@ -24,6 +24,9 @@ module register_port (
   logic request_clk;
   logic rdata_enable;
   logic rdata_clk;
+  logic req_clk;
+  logic ack_clk;
+  logic ack_drop;
 
   // HANDSHAKE
   // After a reset, new requests wait one more cycle. A request cut by the
@@ -36,24 +39,28 @@ module register_port (
   assign start  = reg_req && !reg_ack && !req_int && !ack_sync && !rst_late;
   assign finish = req_int && ack_sync;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      req_int <= 1'b0;
-    end else if (start) begin
-      req_int <= 1'b1;
-    end else if (finish) begin
-      req_int <= 1'b0;
-    end
+  assign ack_drop = !reg_req && !ack_sync;
+
+  clock_gate u_req_gate (
+    .clk         (clk),
+    .enable      (start || finish || rst),
+    .test_enable (scan_en),
+    .gated_clk   (req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
+    req_int <= !rst && start;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reg_ack <= 1'b0;
-    end else if (finish) begin
-      reg_ack <= 1'b1;
-    end else if (!reg_req && !ack_sync) begin
-      reg_ack <= 1'b0;
-    end
+  clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (finish || ack_drop || rst),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    reg_ack <= !rst && finish;
   end
 
   // REQUEST BUS

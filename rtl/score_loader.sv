@@ -98,16 +98,45 @@ module score_loader
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic skid_count_clk;
+  logic skid_head_clk;
+  logic skid_tail_clk;
+
+  clock_gate u_skid_count_gate (
+    .clk         (clk),
+    .enable      (rst | (skid_push ^ skid_pop)),
+    .test_enable (scan_en),
+    .gated_clk   (skid_count_clk)
+  );
+
+  always_ff @(posedge skid_count_clk) begin
     if (rst) begin
       skid_count <= 2'd0;
-      skid_head  <= 1'b0;
-      skid_tail  <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      skid_head  <= skid_head ^ skid_pop;
-      skid_tail  <= skid_tail ^ skid_push;
     end
+  end
+
+  clock_gate u_skid_head_gate (
+    .clk         (clk),
+    .enable      (rst | skid_pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_head_clk)
+  );
+
+  always_ff @(posedge skid_head_clk) begin
+    skid_head <= ~rst & ~skid_head;
+  end
+
+  clock_gate u_skid_tail_gate (
+    .clk         (clk),
+    .enable      (rst | skid_push),
+    .test_enable (scan_en),
+    .gated_clk   (skid_tail_clk)
+  );
+
+  always_ff @(posedge skid_tail_clk) begin
+    skid_tail <= ~rst & ~skid_tail;
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
@@ -154,6 +183,7 @@ module score_loader
   logic             wr_sel_bank;
   logic             step_end;
   logic             beat_clk;
+  logic             open_clk;
 
   assign at_start = (beat_count == 7'd0);
 
@@ -191,14 +221,25 @@ module score_loader
   always_ff @(posedge beat_clk) begin
     if (rst) begin
       beat_count <= 7'd0;
-      cur_slot   <= 1'b0;
-      cur_drop   <= 1'b0;
     end else begin
       beat_count <= beat_count + 7'd1;
-      if (at_start) begin
-        cur_slot <= head.slot;
-        cur_drop <= open_drop;
-      end
+    end
+  end
+
+  clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (rst | (take & ~drop_beat & at_start)),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    if (rst) begin
+      cur_slot <= 1'b0;
+      cur_drop <= 1'b0;
+    end else begin
+      cur_slot <= head.slot;
+      cur_drop <= open_drop;
     end
   end
 
@@ -216,26 +257,89 @@ module score_loader
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_done  <= 1'b0;
-      discarding <= 2'b11;
-      wr_bank    <= 2'b00;
-      step_bank  <= 2'b00;
-      full       <= '0;
+      fill_done <= 1'b0;
     end else begin
       fill_done <= step_end;
-      if (open_load && head.info.first) begin
-        discarding[head.slot] <= 1'b0;
+    end
+  end
+
+  // Each slot's flags and each buffer's full flag change under gates of their
+  // own. A release clears a full flag set in the same cycle.
+  for (genvar s = 0; s < 2; s++) begin : g_state_slot
+    logic chunk_open;
+    logic write_end;
+    logic released;
+    logic discard_clk;
+    logic wr_bank_clk;
+    logic step_bank_clk;
+    logic discard_flag;
+    logic write_bank;
+    logic read_bank;
+
+    assign chunk_open = open_load & head.info.first & (head.slot == 1'(s));
+    assign write_end  = step_end & (wr_slot == 1'(s));
+    assign released   = step_release & (release_slot == 1'(s));
+
+    clock_gate u_discard_gate (
+      .clk         (clk),
+      .enable      (rst | chunk_open),
+      .test_enable (scan_en),
+      .gated_clk   (discard_clk)
+    );
+
+    always_ff @(posedge discard_clk) begin
+      discard_flag <= rst;
+    end
+
+    assign discarding[s] = discard_flag;
+
+    clock_gate u_wr_bank_gate (
+      .clk         (clk),
+      .enable      (rst | write_end),
+      .test_enable (scan_en),
+      .gated_clk   (wr_bank_clk)
+    );
+
+    always_ff @(posedge wr_bank_clk) begin
+      write_bank <= ~rst & ~write_bank;
+    end
+
+    assign wr_bank[s] = write_bank;
+
+    clock_gate u_step_bank_gate (
+      .clk         (clk),
+      .enable      (rst | released),
+      .test_enable (scan_en),
+      .gated_clk   (step_bank_clk)
+    );
+
+    always_ff @(posedge step_bank_clk) begin
+      read_bank <= ~rst & ~read_bank;
+    end
+
+    assign step_bank[s] = read_bank;
+
+    for (genvar k = 0; k < 2; k++) begin : g_full
+      logic filled;
+      logic emptied;
+      logic full_clk;
+      logic full_flag;
+
+      assign filled  = fill_done & (fill_slot == 1'(s)) & (fill_bank == 1'(k));
+      assign emptied = released & (read_bank == 1'(k));
+
+      clock_gate u_full_gate (
+        .clk         (clk),
+        .enable      (rst | filled | emptied),
+        .test_enable (scan_en),
+        .gated_clk   (full_clk)
+      );
+
+      always_ff @(posedge full_clk) begin
+        full_flag <= ~rst & filled & ~emptied;
       end
-      if (step_end) begin
-        wr_bank[wr_slot] <= ~wr_bank[wr_slot];
-      end
-      if (fill_done) begin
-        full[fill_slot][fill_bank] <= 1'b1;
-      end
-      if (step_release) begin
-        step_bank[release_slot] <= ~step_bank[release_slot];
-        full[release_slot][step_bank[release_slot]] <= 1'b0;
-      end
+
+      assign full[s][k] = full_flag;
     end
   end
 

@@ -54,27 +54,44 @@ module shadow_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      row_pending <= 1'b0;
-      draining <= 1'b0;
+  logic pending_clk;
+  logic draining_clk;
+  logic word_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (copy || bp_wr_en || rst),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    row_pending <= !rst && copy;
+  end
+
+  clock_gate u_draining_gate (
+    .clk         (clk),
+    .enable      (bp_wr_en || (draining && last_word) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (draining_clk)
+  );
+
+  always_ff @(posedge draining_clk) begin
+    draining <= !rst && bp_wr_en;
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (bp_wr_en || draining || rst),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (rst || bp_wr_en) begin
       word <= '0;
     end else begin
-      if (copy) begin
-        row_pending <= 1'b1;
-      end else if (bp_wr_en) begin
-        row_pending <= 1'b0;
-      end
-
-      if (bp_wr_en) begin
-        draining <= 1'b1;
-        word <= '0;
-      end else if (draining) begin
-        word <= word + 1'b1;
-        if (last_word) begin
-          draining <= 1'b0;
-        end
-      end
+      word <= word + 1'b1;
     end
   end
 

@@ -179,11 +179,18 @@ module step_sequencer
 
   for (genvar i = 0; i < 4; i++) begin : g_desc
     logic  desc_clk;
+    logic  valid_clk;
+    logic  allocate;
+    logic  retire;
+    logic  stored_valid;
     desc_t entry;
+
+    assign allocate = start & (alloc_ptr == 2'(i));
+    assign retire   = beam_done & (retire_ptr == 2'(i));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | (start & (alloc_ptr == 2'(i)))),
+      .enable      (rst | allocate),
       .test_enable (scan_en),
       .gated_clk   (desc_clk)
     );
@@ -193,32 +200,86 @@ module step_sequencer
     end
 
     assign desc[i] = entry;
+
+    clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      (rst | allocate | retire),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      stored_valid <= ~rst & allocate & ~retire;
+    end
+
+    assign desc_valid[i] = stored_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // POINTERS
+  logic alloc_clk;
+  logic copy_clk;
+  logic write_clk;
+  logic retire_clk;
+
+  clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (rst | start),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
     if (rst) begin
-      desc_valid <= '0;
-      alloc_ptr  <= 2'd0;
-      copy_ptr   <= 2'd0;
-      write_ptr  <= 2'd0;
-      retire_ptr <= 2'd0;
-      last_slot  <= 1'b1;
+      alloc_ptr <= 2'd0;
+      last_slot <= 1'b1;
     end else begin
-      if (start) begin
-        desc_valid[alloc_ptr] <= 1'b1;
-        alloc_ptr <= alloc_ptr + 2'd1;
-        last_slot <= start_slot;
-      end
-      if (list_done) begin
-        copy_ptr <= copy_ptr + 2'd1;
-      end
-      if (bp_wr_en) begin
-        write_ptr <= write_ptr + 2'd1;
-      end
-      if (beam_done) begin
-        desc_valid[retire_ptr] <= 1'b0;
-        retire_ptr <= retire_ptr + 2'd1;
-      end
+      alloc_ptr <= alloc_ptr + 2'd1;
+      last_slot <= start_slot;
+    end
+  end
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (rst | list_done),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (rst) begin
+      copy_ptr <= 2'd0;
+    end else begin
+      copy_ptr <= copy_ptr + 2'd1;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (rst | bp_wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      write_ptr <= 2'd0;
+    end else begin
+      write_ptr <= write_ptr + 2'd1;
+    end
+  end
+
+  clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (rst | beam_done),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    if (rst) begin
+      retire_ptr <= 2'd0;
+    end else begin
+      retire_ptr <= retire_ptr + 2'd1;
     end
   end
 
@@ -228,32 +289,50 @@ module step_sequencer
   assign step_done = list_done;
 
   // CONTEXTS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held    <= '0;
-      cur_ctx <= 2'b00;
-    end else begin
-      if (start && start_first) begin
-        held[start_slot][take_ctx] <= 1'b1;
-        cur_ctx[start_slot] <= take_ctx;
-      end
-      if (ctx_release) begin
-        held[ctx_release_slot][ctx_release_ctx] <= 1'b0;
-      end
-    end
-  end
-
   for (genvar s = 0; s < 2; s++) begin : g_ctx_slot
+    logic current_clk;
+    logic current;
+
+    clock_gate u_current_gate (
+      .clk         (clk),
+      .enable      (rst | (start & start_first & (start_slot == 1'(s)))),
+      .test_enable (scan_en),
+      .gated_clk   (current_clk)
+    );
+
+    always_ff @(posedge current_clk) begin
+      current <= ~rst & take_ctx;
+    end
+
+    assign cur_ctx[s] = current;
+
     for (genvar c = 0; c < 2; c++) begin : g_ctx
       logic              taken;
+      logic              released;
       logic              advance;
       logic              chunk_clk;
       logic              step_clk;
+      logic              held_clk;
+      logic              stored_held;
       chunk_t            entry;
       logic [STEP_W-1:0] step_count;
 
-      assign taken   = start & start_first & (start_slot == 1'(s)) & (take_ctx == 1'(c));
-      assign advance = start & (start_slot == 1'(s)) & (start_ctx == 1'(c));
+      assign taken    = start & start_first & (start_slot == 1'(s)) & (take_ctx == 1'(c));
+      assign released = ctx_release & (ctx_release_slot == 1'(s)) & (ctx_release_ctx == 1'(c));
+      assign advance  = start & (start_slot == 1'(s)) & (start_ctx == 1'(c));
+
+      clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (rst | taken | released),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+      );
+
+      always_ff @(posedge held_clk) begin
+        stored_held <= ~rst & taken & ~released;
+      end
+
+      assign held[s][c] = stored_held;
 
       clock_gate u_chunk_gate (
         .clk         (clk),
@@ -327,36 +406,42 @@ module step_sequencer
     job.length    = {1'b0, wdesc.step} + (STEP_W+1)'(1);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      has_regular <= 2'b00;
-    end else begin
-      if (start && start_first) begin
-        has_regular[start_slot] <= 1'b0;
-      end
-      if (job_push && wdesc.regular) begin
-        has_regular[wdesc.slot] <= 1'b1;
-      end
-    end
-  end
-
   for (genvar s = 0; s < 2; s++) begin : g_regular
-    logic regular_clk;
+    logic              regular_clk;
+    logic              has_clk;
+    logic              regular_push;
+    logic              chunk_start;
+    logic              stored_has;
+    logic [STEP_W-1:0] newest;
+
+    assign regular_push = job_push & wdesc.regular & (wdesc.slot == 1'(s));
+    assign chunk_start  = start & start_first & (start_slot == 1'(s));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | (job_push & wdesc.regular & (wdesc.slot == 1'(s)))),
+      .enable      (rst | regular_push),
       .test_enable (scan_en),
       .gated_clk   (regular_clk)
     );
-
-    logic [STEP_W-1:0] newest;
 
     always_ff @(posedge regular_clk) begin
       newest <= wdesc.step;
     end
 
     assign last_regular[s] = newest;
+
+    clock_gate u_has_gate (
+      .clk         (clk),
+      .enable      (rst | regular_push | chunk_start),
+      .test_enable (scan_en),
+      .gated_clk   (has_clk)
+    );
+
+    always_ff @(posedge has_clk) begin
+      stored_has <= ~rst & regular_push;
+    end
+
+    assign has_regular[s] = stored_has;
   end
 
   // CHECKS

@@ -52,12 +52,19 @@ module traceback
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
     logic       entry_clk;
+    logic       valid_clk;
+    logic       entry_push;
+    logic       entry_pop;
+    logic       stored_valid;
     job_t       stored_job;
     logic [6:0] stored_oldest;
 
+    assign entry_push = job_push && write_ptr == entry;
+    assign entry_pop = queue_pop && read_ptr == entry;
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((job_push && write_ptr == entry) || rst),
+      .enable      (entry_push || rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -67,26 +74,73 @@ module traceback
       stored_oldest <= push_oldest;
     end
 
+    clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      (entry_push || entry_pop || rst),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      stored_valid <= !rst && entry_push && !entry_pop;
+    end
+
+    assign queue_valid[entry] = stored_valid;
+
     assign queue_job[entry] = stored_job;
     assign queue_oldest[entry] = stored_oldest;
   end
 
-  always_ff @(posedge clk) begin
+  // QUEUE POINTERS
+  logic write_clk;
+  logic read_clk;
+  logic count_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (job_push || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (rst) begin
-      queue_valid <= '0;
-      queue_count <= '0;
       write_ptr <= '0;
+    end else begin
+      write_ptr <= write_ptr + 2'd1;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (queue_pop || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
       read_ptr <= '0;
     end else begin
-      if (job_push) begin
-        queue_valid[write_ptr] <= 1'b1;
-        write_ptr <= write_ptr + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_valid[read_ptr] <= 1'b0;
-        read_ptr <= read_ptr + 2'd1;
-      end
-      queue_count <= queue_count + 3'(job_push) - 3'(queue_pop);
+      read_ptr <= read_ptr + 2'd1;
+    end
+  end
+
+  // A push and a pop in one cycle leave the count as it is.
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((job_push != queue_pop) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else if (job_push) begin
+      queue_count <= queue_count + 3'd1;
+    end else begin
+      queue_count <= queue_count - 3'd1;
     end
   end
 
@@ -104,7 +158,10 @@ module traceback
   logic       claim;
   logic       stack_free;
   logic       act_job_clk;
-  logic       active_clk;
+  logic       row_clk;
+  logic       converge_clk;
+  logic       emit_clk;
+  logic       owns_clk;
 
   assign queue_pop = !active && queue_count != '0;
   assign emit_read = converge_left == '0;
@@ -124,38 +181,71 @@ module traceback
     act_oldest <= queue_oldest[read_ptr];
   end
 
-  clock_gate u_active_gate (
+  // Each counter and flag of the active job has its own gate, opened only
+  // in the cycles that change it.
+  clock_gate u_row_gate (
     .clk         (clk),
     .enable      (queue_pop || issue || rst),
     .test_enable (scan_en),
-    .gated_clk   (active_clk)
+    .gated_clk   (row_clk)
   );
 
-  always_ff @(posedge active_clk) begin
+  always_ff @(posedge row_clk) begin
     if (rst) begin
-      active <= 1'b0;
       read_row <= '0;
-      converge_left <= '0;
-      emit_left <= '0;
-      act_owns_stack <= 1'b0;
     end else if (queue_pop) begin
-      active <= 1'b1;
       read_row <= queue_job[read_ptr].newest[6:0];
-      converge_left <= queue_job[read_ptr].converge;
-      emit_left <= queue_job[read_ptr].emit;
-      act_owns_stack <= 1'b0;
     end else begin
       read_row <= read_row - 7'd1;
-      if (!emit_read) begin
-        converge_left <= converge_left - 7'd1;
-      end else begin
-        active <= emit_left != 8'd1;
-        emit_left <= emit_left - 8'd1;
-      end
-      if (claim) begin
-        act_owns_stack <= 1'b1;
-      end
     end
+  end
+
+  clock_gate u_converge_gate (
+    .clk         (clk),
+    .enable      (queue_pop || (issue && !emit_read) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (converge_clk)
+  );
+
+  always_ff @(posedge converge_clk) begin
+    if (rst) begin
+      converge_left <= '0;
+    end else if (queue_pop) begin
+      converge_left <= queue_job[read_ptr].converge;
+    end else begin
+      converge_left <= converge_left - 7'd1;
+    end
+  end
+
+  clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (queue_pop || (issue && emit_read) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      emit_left <= '0;
+    end else if (queue_pop) begin
+      active <= 1'b1;
+      emit_left <= queue_job[read_ptr].emit;
+    end else begin
+      active <= emit_left != 8'd1;
+      emit_left <= emit_left - 8'd1;
+    end
+  end
+
+  clock_gate u_owns_gate (
+    .clk         (clk),
+    .enable      (queue_pop || claim || rst),
+    .test_enable (scan_en),
+    .gated_clk   (owns_clk)
+  );
+
+  always_ff @(posedge owns_clk) begin
+    act_owns_stack <= !rst && !queue_pop;
   end
 
   // CONFLICT QUERY
@@ -309,12 +399,18 @@ module traceback
   logic [7:0]        stack_left;          // pushes or pops left in this job
   logic [STEP_W-1:0] stack_step;
   job_t              stack_job;
-  logic [2:0]        stack_move [STACK];
+  logic [2:0]        stack_move [STACK - 1];
+  logic [2:0]        stack_end;           // the far entry
   logic              push;
   logic              pop;
   logic              stack_clk;
-  logic              control_clk;
+  logic              stack_end_clk;
+  logic              left_clk;
+  logic              filling_clk;
+  logic              draining_clk;
+  logic              step_clk;
   logic              stack_job_clk;
+  logic              last_left;
 
   assign stack_free = !filling && !draining;
   assign push = data_valid && data_emit;
@@ -332,46 +428,85 @@ module traceback
   always_ff @(posedge stack_clk) begin
     if (filling) begin
       stack_move[0] <= entry[2:0];
-      for (int i = 1; i < STACK; i++) begin
+      for (int i = 1; i < STACK - 1; i++) begin
         stack_move[i] <= stack_move[i - 1];
       end
     end else begin
-      for (int i = 0; i < STACK - 1; i++) begin
+      for (int i = 0; i < STACK - 2; i++) begin
         stack_move[i] <= stack_move[i + 1];
       end
+      stack_move[STACK - 2] <= stack_end;
     end
   end
 
-  clock_gate u_control_gate (
+  // The far end takes a move only while the stack fills.
+  clock_gate u_stack_end_gate (
+    .clk         (clk),
+    .enable      ((push || pop || rst) && filling),
+    .test_enable (scan_en),
+    .gated_clk   (stack_end_clk)
+  );
+
+  always_ff @(posedge stack_end_clk) begin
+    stack_end <= stack_move[STACK - 2];
+  end
+
+  assign last_left = stack_left == 8'd1;
+
+  clock_gate u_left_gate (
     .clk         (clk),
     .enable      (claim || push || pop || rst),
     .test_enable (scan_en),
-    .gated_clk   (control_clk)
+    .gated_clk   (left_clk)
   );
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge left_clk) begin
     if (rst) begin
-      filling <= 1'b0;
-      draining <= 1'b0;
       stack_left <= '0;
+    end else if (claim) begin
+      stack_left <= act_job.emit;
+    end else if (push && last_left) begin
+      stack_left <= stack_job.emit;
+    end else begin
+      stack_left <= stack_left - 8'd1;
+    end
+  end
+
+  clock_gate u_filling_gate (
+    .clk         (clk),
+    .enable      (claim || (push && last_left) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (filling_clk)
+  );
+
+  always_ff @(posedge filling_clk) begin
+    filling <= !rst && claim;
+  end
+
+  clock_gate u_draining_gate (
+    .clk         (clk),
+    .enable      ((!claim && (push || pop) && last_left) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (draining_clk)
+  );
+
+  always_ff @(posedge draining_clk) begin
+    draining <= !rst && push;
+  end
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (claim || (pop && !push) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (rst) begin
       stack_step <= '0;
     end else if (claim) begin
-      filling <= 1'b1;
-      stack_left <= act_job.emit;
       stack_step <= act_job.newest - STEP_W'(act_job.converge) - STEP_W'(act_job.emit) + STEP_W'(1);
-    end else if (push) begin
-      if (stack_left == 8'd1) begin
-        filling <= 1'b0;
-        draining <= 1'b1;
-        stack_left <= stack_job.emit;
-      end else begin
-        stack_left <= stack_left - 8'd1;
-      end
-    end else if (pop) begin
-      if (stack_left == 8'd1) begin
-        draining <= 1'b0;
-      end
-      stack_left <= stack_left - 8'd1;
+    end else begin
       stack_step <= stack_step + STEP_W'(1);
     end
   end
