@@ -76,6 +76,7 @@ module score_loader
   logic              skid_push;
   logic              skid_pop;
   logic        [1:0] skid_count_next;
+  logic        [1:0] skid_count_step;
 
   logic              head_valid;
   beat_t             head;
@@ -109,11 +110,14 @@ module score_loader
     .gated_clk   (skid_count_clk)
   );
 
+  // The gate opens on a push or a pop alone, so the count only steps.
+  assign skid_count_step = skid_push ? skid_count + 2'd1 : skid_count - 2'd1;
+
   always_ff @(posedge skid_count_clk) begin
     if (rst) begin
       skid_count <= 2'd0;
     end else begin
-      skid_count <= skid_count_next;
+      skid_count <= skid_count_step;
     end
   end
 
