@@ -26,12 +26,16 @@ CHECK_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # LAYOUT TARGETS
 targets: $(CHECK_ODB)
 	python3 flow/check_floorplan.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) --stage $(CHECK_STAGE)
+	python3 flow/check_held_registers.py --netlist $(if $(filter final,$(CHECK_STAGE)),$(FLOW)/final/$(TOP).v,$(CHECK_SYNTH)) \
+	  --liberty $(CHECK_LIBERTY)
 
 # Each target must fail on a copy of a good layout that misses it. The copies come
 # from the layouts before and after stitching.
 targets-bad: $(FLOW)/place/place.odb $(FLOW)/chains/chains.odb
 	python3 tests/targets/bad_layouts.py --def $(FLOW)/chains/chains.def --place-def $(FLOW)/place/place.def \
 	  --netlist $(CHECK_SYNTH) --out $(CHECKS)/targets_bad --jobs $(THREADS)
+	python3 tests/targets/bad_netlists.py --netlist $(CHECK_SYNTH) --liberty $(CHECK_LIBERTY) \
+	  --out $(CHECKS)/held_bad --jobs $(THREADS)
 
 # NETLISTS
 # The whole netlist for simulation, and a copy without scan_out for the proof.
