@@ -161,6 +161,86 @@ picture-final: $(FLOW)/final/$(TOP).odb
 	  > $(FLOW)/picture/final.log 2>&1
 	convert $(FLOW)/picture/final.units.png -resize 600x -colors 64 PNG8:doc/images/final.png
 
+# HAND-OFF VIEWS
+# Integration views of the final layout. The small text views are committed in
+# views/ and must equal these when rebuilt.
+VIEWS := build/views
+VIEWS_DB := $(FLOW)/final/$(TOP).odb
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pins.csv .v .spef .gds)
+
+define run_view
+	@mkdir -p $(VIEWS)/log $(@D)
+	( $(1) ) > $(VIEWS)/log/$(notdir $@).log 2>&1 || { rm -f $@; tail -30 $(VIEWS)/log/$(notdir $@).log; exit 1; }
+endef
+
+.PHONY: views views-check
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(TOP).lef: $(VIEWS_DB) flow/views_lef.tcl
+	$(call run_view, VIEWS_IN=$< VIEWS_OUT=$@ THREADS=$(THREADS) $(RUN_LAYOUT) flow/views_lef.tcl)
+
+$(VIEWS)/$(TOP)_pins.csv: $(VIEWS_DB) flow/pin_order.tcl
+	$(call run_view, VIEWS_IN=$< VIEWS_OUT=$@ THREADS=$(THREADS) $(RUN_LAYOUT) flow/pin_order.tcl)
+
+# The kit has one extraction rule set, so one SPEF serves both corners.
+$(VIEWS)/$(TOP).spef: $(VIEWS_DB) $(LAYOUT_SETUP) flow/views_spef.tcl
+	$(call run_view, VIEWS_IN=$< VIEWS_OUT=$@ THREADS=$(THREADS) $(RUN_LAYOUT) flow/views_spef.tcl)
+
+# The timing models read the functional constraints without the input drivers,
+# whose delay would otherwise be counted into every arc from the clock ports.
+# The drivers come back only to measure the clock latency that the models state.
+$(VIEWS)/model/$(TOP).sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+
+$(VIEWS)/model/drivers.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep '^set_driving_cell ' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS)/$(TOP).spef $(VIEWS)/model/$(TOP).sdc $(VIEWS)/model/drivers.sdc \
+    $(LAYOUT_SETUP) flow/views_liberty.tcl flow/views_common.tcl
+	$(call run_view, VIEWS_IN=$< VIEWS_SPEF=$(VIEWS)/$(TOP).spef VIEWS_SDC=$(VIEWS)/model/$(TOP).sdc \
+	  VIEWS_DRIVERS=$(VIEWS)/model/drivers.sdc VIEWS_CORNER=$* VIEWS_OUT=$@ THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/views_liberty.tcl)
+
+$(VIEWS)/$(TOP)_func.sdc: $(SDC) flow/views_sdc.tcl
+	$(call run_view, tclsh flow/views_sdc.tcl $< $@)
+
+$(VIEWS)/$(TOP)_shift.sdc: $(SDC_SHIFT) flow/views_sdc.tcl
+	$(call run_view, tclsh flow/views_sdc.tcl $< $@)
+
+$(VIEWS)/$(TOP).v: $(VIEWS_DB)
+	cp $(FLOW)/final/$(TOP).v $@
+
+# The SRAMs and register files have no layout in the kit and stay empty cells,
+# which the copy lists as black boxes.
+$(VIEWS)/$(TOP).gds: $(FLOW)/gds/$(TOP).gds flow/views_gds.py
+	$(call run_view, python3 flow/views_gds.py --gds $< --out $@ --black-boxes $(VIEWS)/$(TOP)_black_boxes.csv \
+	  --allow 'fakeram7_*' 'fakeregfile_*')
+	@cat $(VIEWS)/log/$(notdir $@).log
+
+# VIEWS AGAINST THE BLOCK
+# Each port's timing through the abstract and one timing model at a time, as the
+# top reads them, against the block's own timing of the routed layout.
+VIEWS_CHECK := $(VIEWS)/check
+
+views-check: $(VIEWS)/compare.txt
+	sed '/^port /q' $<
+
+$(VIEWS_CHECK)/model_%.csv: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_func.sdc flow/views_check.tcl \
+    flow/views_common.tcl
+	$(call run_view, VIEWS_LEF=$(VIEWS)/$(TOP).lef VIEWS_LIB=$(VIEWS)/$(TOP)_$*.lib VIEWS_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	  VIEWS_CORNER=$* VIEWS_WORK=$(VIEWS_CHECK) VIEWS_OUT=$@ THREADS=$(THREADS) $(RUN_LAYOUT) flow/views_check.tcl)
+
+$(VIEWS_CHECK)/block_%.csv: $(VIEWS_DB) $(VIEWS)/$(TOP).spef $(SDC) $(LAYOUT_SETUP) flow/views_block.tcl flow/views_common.tcl
+	$(call run_view, VIEWS_IN=$< VIEWS_SPEF=$(VIEWS)/$(TOP).spef VIEWS_SDC=$(SDC) VIEWS_CORNER=$* VIEWS_OUT=$@ \
+	  THREADS=$(THREADS) $(RUN_LAYOUT) flow/views_block.tcl)
+
+$(VIEWS)/compare.txt: $(foreach corner,ss ff,$(VIEWS_CHECK)/model_$(corner).csv $(VIEWS_CHECK)/block_$(corner).csv) \
+    flow/views_compare.py
+	python3 flow/views_compare.py --check $(VIEWS_CHECK) --out $@
+
 # SIGN-OFF
 # The whole sign-off on the final layout and its GDS, then the project's own checks.
 signoff: gds
