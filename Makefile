@@ -8,6 +8,7 @@ SDC := constraints/beam_decoder.sdc
 SDC_SHIFT := constraints/beam_decoder_shift.sdc
 
 SIGNOFF_CONFIG := signoff/beam_decoder.toml
+SIGNOFF_THREADS := 8
 
 .DEFAULT_GOAL := place
 
@@ -94,10 +95,27 @@ $(FLOW)/route/route.odb: $(FLOW)/cts/cts.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP)
 	  THREADS=$(ROUTE_THREADS) \
 	  $(RUN_LAYOUT) flow/route.tcl)
 
+# ECO
+# Hold is repaired up to this margin in ps, which the top's view of the block's
+# internal hold needs.
+ECO_HOLD_MARGIN := 10
+
+# Timing left over after routing is repaired on the routed database, and later
+# functional or metal-only changes are made here. Where nothing needs repair,
+# the database passes through unchanged.
+.PHONY: eco
+eco: $(FLOW)/eco/eco.odb
+	@cat $(FLOW)/eco/eco.rpt
+
+$(FLOW)/eco/eco.odb: $(FLOW)/route/route.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/eco.tcl flow/eco_extract.tcl
+	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) \
+	  THREADS=$(ROUTE_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(RUN_LAYOUT) flow/eco.tcl)
+
 # FILL AND FINAL DATABASE
 finish: $(FLOW)/final/report/final.summary
 
-$(FLOW)/final/$(TOP).odb: $(FLOW)/route/route.odb $(LAYOUT_SETUP) flow/finish.tcl flow/scan_trace.tcl
+$(FLOW)/final/$(TOP).odb: $(FLOW)/eco/eco.odb $(LAYOUT_SETUP) flow/finish.tcl flow/scan_trace.tcl
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/finish.tcl)
 
@@ -124,7 +142,8 @@ $(eval $(call stage_report,final,$(TOP)))
 # ROUTED DESIGN CHECKS
 # Fails on what the router and the timer left, unless signoff/pending lists it.
 check-route: $(FLOW)/final/report/final.summary
-	python3 flow/check_route.py --report $(FLOW)/final/report --route $(FLOW)/route --pending signoff/pending
+	python3 flow/check_route.py --report $(FLOW)/final/report --route $(FLOW)/route --eco $(FLOW)/eco \
+	  --pending signoff/pending
 
 # IR-DROP ESTIMATE
 # The static drop of the final layout from a sign-off power report, in
@@ -166,7 +185,7 @@ picture-final: $(FLOW)/final/$(TOP).odb
 # views/ and must equal these when rebuilt.
 VIEWS := build/views
 VIEWS_DB := $(FLOW)/final/$(TOP).odb
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pins.csv .v .spef .gds)
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pins.csv .v .spef .gds _chains.txt)
 
 define run_view
 	@mkdir -p $(VIEWS)/log $(@D)
@@ -213,6 +232,11 @@ $(VIEWS)/$(TOP)_shift.sdc: $(SDC_SHIFT) flow/views_sdc.tcl
 $(VIEWS)/$(TOP).v: $(VIEWS_DB)
 	cp $(FLOW)/final/$(TOP).v $@
 
+# Each chain's cells in shift order, with the places where the data inverts,
+# for the pattern generator.
+$(VIEWS)/$(TOP)_chains.txt: $(VIEWS_DB)
+	cp $(FLOW)/final/chains.txt $@
+
 # The SRAMs and register files have no layout in the kit and stay empty cells,
 # which the copy lists as black boxes.
 $(VIEWS)/$(TOP).gds: $(FLOW)/gds/$(TOP).gds flow/views_gds.py
@@ -242,10 +266,11 @@ $(VIEWS)/compare.txt: $(foreach corner,ss ff,$(VIEWS_CHECK)/model_$(corner).csv 
 	python3 flow/views_compare.py --check $(VIEWS_CHECK) --out $@
 
 # SIGN-OFF
-# The whole sign-off on the final layout and its GDS, then the project's own checks.
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) targets scan-shift equiv bench-xstate
+# The whole sign-off of a release on the final layout, its GDS and the views,
+# then the project's own checks.
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS)
+	$(MAKE) targets scan-shift equiv bench-xstate views-check
 
 # CONTINUOUS INTEGRATION
 ci:

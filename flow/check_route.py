@@ -7,6 +7,7 @@ from pathlib import Path
 # Keys of signoff/pending under which a miss of this check may stand.
 PENDING_KEYS = {
     "drc": "route_drc",
+    "antenna": "route_antenna",
     "setup": "route_setup",
     "hold": "route_hold",
 }
@@ -37,6 +38,12 @@ def count_router_violations(path):
     return len(re.findall(r"^\s*violation type:", path.read_text(), re.M))
 
 
+def count_antenna_violations(path):
+    """Net violations of the last antenna check in a stage's log, or None if it has none."""
+    counts = re.findall(r"Found (\d+) net violations", path.read_text())
+    return int(counts[-1]) if counts else None
+
+
 def failing_endpoints(path):
     """Endpoints of the paths with negative slack in a timing report."""
     failing = []
@@ -55,15 +62,36 @@ def main():
     parser = argparse.ArgumentParser(description="Fails on what routing and timing left in the routed design.")
     parser.add_argument("--report", required=True, help="report folder of the final stage")
     parser.add_argument("--route", required=True, help="folder of the routing stage")
+    parser.add_argument("--eco", required=True, help="folder of the ECO stage")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
     report = Path(args.report)
     route = Path(args.route)
+    eco = Path(args.eco)
     pending = read_pending(Path(args.pending))
+
+    # The ECO's router and antenna reports are the last word where it routed
+    # again, and the routing stage's where it left the wires alone.
+    eco_report = eco / "eco.rpt"
+    if not eco_report.exists():
+        print(f"check_route: missing {eco_report}")
+        print("CHECK FAIL")
+        return 1
+    rerouted = read_summary(eco_report).get("rerouted")
+    if rerouted not in ("0", "1"):
+        print(f"check_route: {eco_report} does not say whether the ECO routed again")
+        print("CHECK FAIL")
+        return 1
+    if rerouted == "1":
+        wiring = {"stage": eco, "drc": eco / "eco_drc.rpt", "antenna": eco / "eco_antenna.rpt", "log": eco / "log"}
+    else:
+        wiring = {"stage": route, "drc": route / "route_drc.rpt", "antenna": route / "antenna.rpt", "log": route / "log"}
+    print(f"check_route: router and antenna reports of {wiring['stage']}")
+
     needed = [report / "final.summary", report / "final.setup.rpt",
               report / "final.hold.rpt", report / "final.setup_shift.rpt", report / "final.hold_shift.rpt",
-              report / "log", route / "route_drc.rpt", route / "log"]
+              report / "log", wiring["drc"], wiring["antenna"], wiring["log"]]
     absent = [str(path) for path in needed if not path.exists()]
     if absent:
         print(f"check_route: missing {', '.join(absent)}")
@@ -98,9 +126,14 @@ def main():
         else:
             judge(int(value) == 0, text.format(value))
 
-    # ROUTER
-    violations = count_router_violations(route / "route_drc.rpt")
+    # ROUTER AND ANTENNAS
+    violations = count_router_violations(wiring["drc"])
     judge(violations == 0, f"routing: {violations} router violations", "drc")
+    antennas = count_antenna_violations(wiring["log"])
+    if antennas is None:
+        misses.append(f"antennas: no antenna check in {wiring['log']}")
+    else:
+        judge(antennas == 0, f"antennas: {antennas} net violations", "antenna")
 
     # SLACK
     for key, corner, rpt, kind in (("setup_wns_ps", "SS", "final.setup.rpt", "setup"),
