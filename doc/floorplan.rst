@@ -159,3 +159,66 @@ the tail of chain 0 behind a lockup latch (``scan_lockup``, transparent low,
 on the ungated ``clk_core``). No chain ends on a synchroniser's first stage,
 because each first stage is followed by its own second stage. ``scan_en``
 gets a buffer tree from the timing repair.
+
+Spare cells
+-----------
+
+The block carries spare gates so that a later logic fix can be made by a
+change of the metal layers alone. ``flow/spares.tcl`` adds them in the chains
+stage, after the chains are stitched and before the last legalisation, so no
+chain can take a spare flop. Clusters are placed near the centres of an 8 by
+5 grid over the core, about 40 um apart. A cluster that does not fit at its
+point moves to the nearest free place within 10 um, clear of the macros, the
+rows' gaps around them and the keep-outs in front of their pins. Points deep
+inside a macro get no cluster. Of the 40 points, 24 carry a cluster, the
+survivor list's area included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - In the block
+     - Inputs tied
+   * - ``INVx2``
+     - 4
+     - 96
+     - low
+   * - ``NAND2x1``
+     - 4
+     - 96
+     - high
+   * - ``NOR2x1``
+     - 4
+     - 96
+     - low
+   * - ``AOI22x1``
+     - 2
+     - 48
+     - low
+   * - ``AO22x1``
+     - 2
+     - 48
+     - low
+   * - ``SDFHx1``
+     - 1
+     - 24
+     - low, clock too
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 48
+     -
+
+The 408 gates are 0.5% of the block's cells. The kit has no 2:1 multiplexer,
+so ``AO22x1`` with a spare inverter on the select serves as one. The NAND2
+inputs are tied high and all others low, so that a NAND2 or NOR2 with one
+input rewired is already an inverter. Outputs are left open.
+
+The spares, their tie cells and the tie nets are marked dont_touch, so that
+the repairs after the tree and routing neither resize nor remove them. The
+spare flop has its clock tied low. A dont_touch flop on a clock net stops the
+tree builder, so a spare flop used later must be joined to a clock leaf by the
+same metal change. Spares are named by cluster and kind (``spare_7_nand2_1``,
+``spare_7_flop``, ``spare_7_tie_high``). The floorplan check counts them and
+fails on a spare input that is not on a spare tie cell, a spare output that
+drives a cell and a spare on a chain.

@@ -24,6 +24,9 @@ detailed_placement
 # The stubs to the scan pins and the lockup latch's wires are new.
 estimate_parasitics -placement
 repair_design
+
+# SPARE CELLS
+source $flow_dir/spares.tcl
 detailed_placement
 optimize_mirroring
 check_placement

@@ -27,6 +27,7 @@ STITCHED_FROM = "chains"
 ROUTED_FROM = "route"
 
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"spare_(\d+)_")
 
 # Sides on which the LEF's west pin edge lands for each DEF orientation.
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east",
@@ -371,7 +372,8 @@ def check_scan(design, masters, netlist, stitched, misses):
             elif direction == "INPUT":
                 sinks.setdefault(net, []).append((component, pin))
 
-    flops = {name: entry[0] for name, entry in design["components"].items() if re.match(r"(DFF|SDF)", entry[0])}
+    flops = {name: entry[0] for name, entry in design["components"].items()
+             if re.match(r"(DFF|SDF)", entry[0]) and not SPARE.match(name)}
     plain = [name for name, master in flops.items() if master.startswith("DFF")]
     misses.check(not plain, f"scan: {len(plain)} flops without scan, such as {plain[:1]}")
     netlist_flops = len(re.findall(r"^\s+DFF\w+_ASAP7_75t_\w+\s", Path(netlist).read_text(), re.M))
@@ -486,6 +488,8 @@ def check_scan(design, masters, netlist, stitched, misses):
         if misses.check(end == f"scan_out[{chain}]", f"scan: chain {chain} ends at {end}, not scan_out[{chain}]"):
             lengths[chain] = flops_on_chain
     missing = [name for name in flops if name not in chained]
+    spares_chained = sorted(name for name in chained if SPARE.match(name))
+    misses.check(not spares_chained, f"spares: {len(spares_chained)} on a chain, such as {spares_chained[:1]}")
     misses.check(not missing, f"scan: {len(missing)} flops on no chain, such as {missing[:1]}")
     misses.check(len(lengths) == CHAINS, f"scan: {len(lengths)} chains from scan_in to scan_out, not {CHAINS}")
     misses.check(len(register_chains) <= 1, f"scan: clk_reg flops on chains {sorted(register_chains)}")
@@ -495,6 +499,59 @@ def check_scan(design, masters, netlist, stitched, misses):
         print(f"scan: {len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
               f"{len(flops) - len(missing)} of {len(flops)} flops chained, clk_reg flops at the tail of chain "
               f"{', '.join(str(chain) for chain in sorted(register_chains)) or 'none'}")
+
+
+# SPARE CELLS
+# Spare clusters are added once the chains are stitched. Every input of a spare
+# gate hangs on a spare tie cell, and nothing reads a spare output.
+def check_spares(design, masters, stitched, misses):
+    spares = {name: entry[0] for name, entry in design["components"].items() if SPARE.match(name)}
+    if not stitched:
+        misses.check(not spares, f"spares: {len(spares)} spare cells before the chains are stitched")
+        return
+    if not misses.check(bool(spares), "spares: no spare cells"):
+        return
+
+    drivers = {}
+    loads = {}
+    pins_on_net = {}
+    for net, pins in design["nets"].items():
+        for component, pin in pins:
+            pins_on_net[(component, pin)] = net
+            if component == "PIN":
+                drivers[net] = component
+                loads.setdefault(net, []).append(component)
+                continue
+            direction = masters[design["components"][component][0]]["pins"].get(pin)
+            if direction == "OUTPUT":
+                drivers[net] = component
+            elif direction == "INPUT":
+                loads.setdefault(net, []).append(component)
+
+    ties = {name for name, master in spares.items() if master.startswith("TIE")}
+    floating = []
+    loaded = []
+    for name, master in sorted(spares.items()):
+        for pin, direction in masters[master]["pins"].items():
+            net = pins_on_net.get((name, pin))
+            if direction == "INPUT" and drivers.get(net) not in ties:
+                floating.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and name in ties:
+                strangers = [load for load in loads.get(net, []) if load not in spares]
+                if strangers:
+                    loaded.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and loads.get(net):
+                loaded.append(f"{name}/{pin}")
+    misses.check(not floating, f"spares: {len(floating)} spare inputs not on a spare tie cell, such as {floating[:1]}")
+    misses.check(not loaded, f"spares: {len(loaded)} spare outputs drive other cells, such as {loaded[:1]}")
+
+    clusters = {SPARE.match(name).group(1) for name in spares}
+    kinds = {}
+    for name, master in spares.items():
+        if name not in ties:
+            kinds[master.split("_")[0]] = kinds.get(master.split("_")[0], 0) + 1
+    print(f"spares: {len(spares) - len(ties)} cells and {len(ties)} tie cells in {len(clusters)} clusters ("
+          + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + ")")
 
 
 def main():
@@ -532,6 +589,7 @@ def main():
     check_layers(design, vias, args.settings, routed, misses)
     check_vt(design, masters, misses)
     check_scan(design, masters, args.netlist, stitched, misses)
+    check_spares(design, masters, stitched, misses)
 
     for item in misses.items:
         print(f"MISS {item}")
