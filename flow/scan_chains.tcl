@@ -31,21 +31,27 @@ proc clock_port {iterm} {
 }
 
 # Whether a flop's output reaches another flop's data input, directly or
-# through one inverter or buffer.
+# through a few inverters or buffers.
 proc feeds {from to} {
-  set target [$to findITerm D]
-  set nets [list [[$from findITerm QN] getNet]]
-  foreach iterm [[lindex $nets 0] getITerms] {
-    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+  set source [[$from findITerm QN] getNet]
+  set net [[$to findITerm D] getNet]
+
+  # Back from the data pin through the buffers and inverters that repair put
+  # on a long hop.
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[$net getId] == [$source getId]} {
+      return 1
     }
-  }
-  foreach net $nets {
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm getId] == [$target getId]} {
-        return 1
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }
