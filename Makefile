@@ -75,7 +75,7 @@ $(FLOW)/place/report/place.summary: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETU
 chains: $(FLOW)/chains/report/chains.summary
 
 $(FLOW)/chains/chains.odb: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETUP) flow/chains.tcl flow/scan_chains.tcl \
-    flow/scan_trace.tcl
+    flow/scan_trace.tcl flow/spares.tcl
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/chains.tcl)
 
