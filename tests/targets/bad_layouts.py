@@ -259,6 +259,25 @@ def cases(layout, place, masters, stage_dir, out):
     chain, (latch, after) = next(iter(latches.items()))
     case("lockup_missing", f"scan: chain {chain} passes to clk_reg",
          remove_component(move_pin(text, chains[chain][after], "SI", net_of(layout, latch, "D")), latch))
+
+    # SPARE CELLS
+    spare_gate = next(name for name, entry in sorted(design["components"].items())
+                      if name.startswith("spare_") and entry[0].startswith("NAND2"))
+    case("spare_input", "spares: 1 spare inputs not on a spare tie cell",
+         move_pin(text, spare_gate, "A", net_of(layout, chains[2][6], "QN")))
+    tie = next(name for name, entry in sorted(design["components"].items())
+               if name.startswith("spare_") and entry[0].startswith("TIELO"))
+    case("spare_output", "spares: 1 spare outputs drive other cells",
+         move_pin(text, cell, "A", net_of(layout, tie, "L")))
+    spare_flop = next(name for name, entry in sorted(design["components"].items())
+                      if name.startswith("spare_") and entry[0].startswith("SDF"))
+    spliced = move_pin(text, spare_flop, "SI", net_of(layout, chains[5][3], "QN"))
+    start, end = net_entry(spliced, token=f" ( {chains[5][4]} SI )")
+    spliced = spliced[:start] + spliced[start:end].replace(f" ( {chains[5][4]} SI )", "", 1) + spliced[end:]
+    last = spliced.index("\nEND NETS")
+    spliced = (spliced[:last] + f"\n    - spare_chain_net ( {spare_flop} QN ) ( {chains[5][4]} SI ) + USE SIGNAL ;"
+               + spliced[last:])
+    case("spare_chained", "spares: 1 on a chain", spliced)
     return found
 
 
