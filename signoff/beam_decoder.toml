@@ -97,3 +97,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains after placement; functional mode holds the shift enable low"
+
+# HAND-OFF VIEWS
+# make views rebuilds them from the final layout; the committed copies are
+# those that integration reads.
+[[rebuilt]]
+committed = "views/beam_decoder.lef"
+built = "build/views/beam_decoder.lef"
+
+[[rebuilt]]
+committed = "views/beam_decoder_*.lib"
+built = "build/views/beam_decoder_*.lib"
+
+[[rebuilt]]
+committed = "views/beam_decoder_*.sdc"
+built = "build/views/beam_decoder_*.sdc"
+
+[[rebuilt]]
+committed = "views/beam_decoder_pins.csv"
+built = "build/views/beam_decoder_pins.csv"
