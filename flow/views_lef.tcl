@@ -53,11 +53,23 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 # REWRITE
 # The abstract's own supply pins are dropped, the new ones go ahead of the
 # obstructions, and the tool's header line is left out so that rebuilt views
-# compare equal.
+# compare equal. M8 and M9 hold nothing but the supply straps, so they get no
+# obstruction: the top's straps then join the pins in line across the edge.
 set output {}
 set skipping ""
+set in_obstructions 0
+set open_layer 0
 foreach line $lines {
   if {[string match "#*" $line]} continue
+  if {$in_obstructions} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set open_layer [expr {$layer in {M8 M9}}]
+    } elseif {[string trim $line] eq "END"} {
+      set in_obstructions 0
+      set open_layer 0
+    }
+    if {$open_layer} continue
+  }
   if {$skipping ne ""} {
     if {[string trim $line] eq "END $skipping"} {
       set skipping ""
@@ -73,6 +85,7 @@ foreach line $lines {
       lappend output {*}$pin
     }
     set supply_pins {}
+    set in_obstructions 1
   }
   lappend output $line
 }
