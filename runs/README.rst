@@ -133,3 +133,25 @@ files beside this one.
      - 81,144
      - 12,546 + 28,420
      - ``ir_drop.rst``, ``signoff_runs.rst``
+   * - g1
+     - d2cbbbc
+     - final, clock gates on every enabled register group
+     - +35.7
+     - 0
+     - +7.3
+     - 46
+     - 0
+     - 79,748
+     - 12,472 + 28,420
+     - ``clock_gating.rst``
+   * - r6
+     - d426b27
+     - final, spare cells, ECO stage (18 hold buffers)
+     - +38.7
+     - 0
+     - +9.9
+     - 105
+     - 0
+     - 81,833
+     - 12,634 + 28,420
+     - ``spare_cells.rst``, ``eco_stage.rst``, ``signoff_runs.rst``

@@ -1,15 +1,15 @@
 name,figure,value
 beam_decoder,bench_cycles_per_step,160
-beam_decoder,cell_area_um2,12363.4
+beam_decoder,cell_area_um2,12451.5
 beam_decoder,core_area_um2,61996.9
 beam_decoder,die_area_um2,63099.4
 beam_decoder,excepted_endpoints,370
 beam_decoder,exceptions,10
-beam_decoder,hold_slack_ns,0.008639
+beam_decoder,hold_slack_ns,0.010072
 beam_decoder,max_delays_ns,0.8333
 beam_decoder,period_ns,0.8333
-beam_decoder,power_mw,165.082
-beam_decoder,setup_slack_ns,0.025179
-beam_decoder,synth_cells,65957
-beam_decoder,timed_endpoints,65405
-beam_decoder,wire_length_um,1.19752e+06
+beam_decoder,power_mw,165.521
+beam_decoder,setup_slack_ns,0.046065
+beam_decoder,synth_cells,66455
+beam_decoder,timed_endpoints,65585
+beam_decoder,wire_length_um,1.16089e+06

@@ -56,3 +56,67 @@ SRAMs as black boxes with typical-only timing views, and macro power from
 the specification's estimates. The project's own checks (layout targets,
 scan shift through every chain, equivalence proof, four-state reset run)
 passed on the same layout.
+
+Third run, layout r6 (commit d426b27)
+-------------------------------------
+
+The closing layout: the RTL with clock gates on every enabled register
+group, the spare cells, and the ECO stage after routing. ``signoff run
+--record -j 8`` on it, from the working tree of 5b3a2f9 (the views of that
+layout committed, the held-register row gone from the pending list)::
+
+  PASS  rebuilt      6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+        note: static, with ideal supplies: VDD over its 28 pin shapes on M9; VSS over its 28 pin shapes on M9
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 131 of the die's 651 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        2 of 2 items passed
+  figures: bench_cycles_per_step=160 synth_cells=66455 die_area_um2=63099 core_area_um2=61997
+           cell_area_um2=12452 wire_length_um=1.1609e+06 power_mw=165.52 period_ns=0.8333
+           setup_slack_ns=0.046065 hold_slack_ns=0.010072 timed_endpoints=65585 exceptions=10
+           excepted_endpoints=370 max_delays_ns=0.8333
+  SIGNOFF PASS beam_decoder: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It ran in 74 minutes with eight cores, while three DRC draws ran beside it
+(``drc_draws.rst``). The figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r5 (934db09)
+     - r6 (d426b27)
+   * - setup slack, SS (ps)
+     - +25.2
+     - +46.1
+   * - hold slack, FF, both modes (ps)
+     - +8.6
+     - +10.1
+   * - workload power (mW)
+     - 165.1
+     - 165.5
+   * - static drop VDD / VSS
+     - 1.08% / 1.20%
+     - 1.09% / 1.08%
+   * - coverage, lines / branches
+     - 100% / 99.6%
+     - 100% / 100%
+   * - mutants caught, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+   * - die area (locked goal, at most 63,100 um2)
+     - 63,099 um2
+     - 63,099 um2
+
+The worst setup path is the list insert (``u_sort.out_cand[94]`` to
+``u_list.g_bank[13].payload_q[45]``), a single cycle with no exception. The
+worst hold at FF is ``u_expansion.front_margin[11]`` to
+``hyp_margin[11]``, at the ECO stage's margin. Both margins are at or above
+r5's. The chip's top sees a block's internal hold a few picoseconds worse
+than the block alone, so the block keeps that margin. The
+project's own checks passed on the same layout: layout targets with the
+held-register check, their 31 faulty layouts and 4 faulty netlists, the
+scan shift through all 16 chains, the equivalence proof (44 s), the
+four-state reset run and the views against the block.
