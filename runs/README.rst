@@ -155,3 +155,36 @@ files beside this one.
      - 81,833
      - 12,634 + 28,420
      - ``spare_cells.rst``, ``eco_stage.rst``, ``signoff_runs.rst``
+   * - d1
+     - d426b27
+     - DRC alone, seed 2, 131 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``drc_draws.rst``
+   * - d2
+     - d426b27
+     - DRC alone, seed 3, 131 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``drc_draws.rst``
+   * - d3
+     - d426b27
+     - DRC alone, seed 4, 131 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``drc_draws.rst``
