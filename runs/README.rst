@@ -188,3 +188,14 @@ files beside this one.
      - 81,833
      - 
      - ``drc_draws.rst``
+   * - v1.0
+     - f15f202
+     - clean checkout, make signoff with --release
+     - +46.1
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 81,833
+     - 12,634 + 28,420
+     - ``release.rst``
