@@ -184,7 +184,8 @@ picture-final: $(FLOW)/final/$(TOP).odb
 # Integration views of the final layout. The small text views are committed in
 # views/ and must equal these when rebuilt.
 VIEWS := build/views
-VIEWS_DB := $(FLOW)/final/$(TOP).odb
+VIEWS_FLOW := $(FLOW)
+VIEWS_DB := $(VIEWS_FLOW)/final/$(TOP).odb
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pins.csv .v .spef .gds _chains.txt)
 
 define run_view
@@ -230,16 +231,16 @@ $(VIEWS)/$(TOP)_shift.sdc: $(SDC_SHIFT) flow/views_sdc.tcl
 	$(call run_view, tclsh flow/views_sdc.tcl $< $@)
 
 $(VIEWS)/$(TOP).v: $(VIEWS_DB)
-	cp $(FLOW)/final/$(TOP).v $@
+	cp $(VIEWS_FLOW)/final/$(TOP).v $@
 
 # Each chain's cells in shift order, with the places where the data inverts,
 # for the pattern generator.
 $(VIEWS)/$(TOP)_chains.txt: $(VIEWS_DB)
-	cp $(FLOW)/final/chains.txt $@
+	cp $(VIEWS_FLOW)/final/chains.txt $@
 
 # The SRAMs and register files have no layout in the kit and stay empty cells,
 # which the copy lists as black boxes.
-$(VIEWS)/$(TOP).gds: $(FLOW)/gds/$(TOP).gds flow/views_gds.py
+$(VIEWS)/$(TOP).gds: $(VIEWS_FLOW)/gds/$(TOP).gds flow/views_gds.py
 	$(call run_view, python3 flow/views_gds.py --gds $< --out $@ --black-boxes $(VIEWS)/$(TOP)_black_boxes.csv \
 	  --allow 'fakeram7_*' 'fakeregfile_*')
 	@cat $(VIEWS)/log/$(notdir $@).log
@@ -271,6 +272,82 @@ $(VIEWS)/compare.txt: $(foreach corner,ss ff,$(VIEWS_CHECK)/model_$(corner).csv 
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS)
 	$(MAKE) targets scan-shift equiv bench-xstate views-check
+	$(MAKE) r11-signoff
+
+# RELEASE 1.1
+# A metal-only change on the released layout. Its RTL and test changes are
+# patches in eco/ on a copy of the released sources, which stay as they are, so
+# that the targets above still build release 1.0.
+R11 := build/r11
+R11_SRC := $(R11)/src
+R11_FLOW := $(R11)/flow
+R11_PATCHES := eco/rtl.patch eco/tests.patch eco/design.patch
+R11_BASE := $(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv tests/*/* model/*.py)) design.json
+
+.PHONY: r11-src r11-synth
+
+r11-src: $(R11_SRC)/design.json
+
+$(R11_SRC)/design.json: $(R11_PATCHES) $(R11_BASE)
+	rm -rf $(R11_SRC)
+	mkdir -p $(R11_SRC)
+	cp -r rtl tb tests model design.json $(R11_SRC)/
+	for patch in $(R11_PATCHES); do patch -s -d $(R11_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+
+R11_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R11_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+r11-synth: $(R11_FLOW)/synth/$(TOP).v
+
+$(R11_FLOW)/synth/$(TOP).v: $(R11_SRC)/design.json $(SDC) tools/synth.tcl
+	$(call run_stage, FLOW_OUT=$(@D) FLOW_TOP=$(TOP) FLOW_RTL="$(R11_RTL)" FLOW_SDC=$(SDC) \
+	  THREADS=$(THREADS) $(RUN_SYNTHESIS))
+
+# METAL-ONLY CHANGE
+# The change starts from release 1.0's final database as make rebuilds it, and
+# stops unless that base equals the released one (the digest in eco/base.sha256).
+# Only spare cells take the new logic and only the nets on changed pins are
+# routed again, so the 1.1 layout must keep the same digest.
+.PHONY: r11-layout r11-base-check
+
+r11-layout: $(R11_FLOW)/final/$(TOP).odb
+	@cat $(R11_FLOW)/final/eco.rpt
+
+r11-base-check: $(FLOW)/final/$(TOP).odb
+	python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
+
+$(R11_FLOW)/final/$(TOP).odb: $(FLOW)/final/$(TOP).odb eco/base.sha256 flow/base_digest.py $(LAYOUT_SETUP) \
+    flow/metal_eco.tcl flow/eco_release_1_1.tcl flow/scan_trace.tcl
+	$(call run_stage, python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256 \
+	  && FLOW_OUT=$(@D) FLOW_IN=$< ECO_CHANGE=flow/eco_release_1_1.tcl THREADS=$(ROUTE_THREADS) \
+	  $(RUN_LAYOUT) flow/metal_eco.tcl \
+	  && python3 flow/base_digest.py --def $(@D)/$(TOP).def --expect eco/base.sha256)
+
+# GDS, VIEWS AND CHECKS OF RELEASE 1.1
+# The views and the project's checks are those of release 1.0, run again on the
+# 1.1 layout, its synthesis and its patched sources.
+.PHONY: r11-gds r11-views r11-views-check r11-checks r11-signoff
+
+r11-gds: $(R11_FLOW)/gds/$(TOP).gds
+
+$(R11_FLOW)/gds/$(TOP).gds: $(R11_FLOW)/final/$(TOP).odb flow/stream_gds.py
+	$(call run_stage, python3 flow/stream_gds.py --def $(R11_FLOW)/final/$(TOP).def --out $@)
+
+R11_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(R11_SRC)/design.json CHECK_FLOW=$(R11_FLOW) \
+  CHECKS=$(R11)/checks HELD_ALLOW=eco/held_registers.allow USED_SPARES=$(R11_FLOW)/final/eco.rpt \
+  VIEWS_FLOW=$(R11_FLOW) VIEWS=$(R11)/views BENCH_DIR=$(R11)/bench
+
+r11-views: $(R11_SRC)/design.json $(R11_FLOW)/gds/$(TOP).gds
+	$(R11_MAKE) views
+
+r11-views-check: r11-views
+	$(R11_MAKE) views-check
+
+r11-checks: $(R11_SRC)/design.json $(R11_FLOW)/synth/$(TOP).v $(R11_FLOW)/final/$(TOP).odb
+	$(R11_MAKE) targets scan-shift equiv-eco bench-xstate
+
+r11-signoff: r11-gds r11-views
+	signoff run signoff/beam_decoder_1_1.toml --release -j $(SIGNOFF_THREADS)
+	$(MAKE) r11-checks r11-views-check
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -373,7 +373,7 @@ def check_scan(design, masters, netlist, stitched, misses):
                 sinks.setdefault(net, []).append((component, pin))
 
     flops = {name: entry[0] for name, entry in design["components"].items()
-             if re.match(r"(DFF|SDF)", entry[0]) and not SPARE.match(name)}
+             if re.match(r"(DFF|SDF)", entry[0]) and not is_spare(name)}
     plain = [name for name, master in flops.items() if master.startswith("DFF")]
     misses.check(not plain, f"scan: {len(plain)} flops without scan, such as {plain[:1]}")
     netlist_flops = len(re.findall(r"^\s+DFF\w+_ASAP7_75t_\w+\s", Path(netlist).read_text(), re.M))
@@ -488,7 +488,7 @@ def check_scan(design, masters, netlist, stitched, misses):
         if misses.check(end == f"scan_out[{chain}]", f"scan: chain {chain} ends at {end}, not scan_out[{chain}]"):
             lengths[chain] = flops_on_chain
     missing = [name for name in flops if name not in chained]
-    spares_chained = sorted(name for name in chained if SPARE.match(name))
+    spares_chained = sorted(name for name in chained if is_spare(name))
     misses.check(not spares_chained, f"spares: {len(spares_chained)} on a chain, such as {spares_chained[:1]}")
     misses.check(not missing, f"scan: {len(missing)} flops on no chain, such as {missing[:1]}")
     misses.check(len(lengths) == CHAINS, f"scan: {len(lengths)} chains from scan_in to scan_out, not {CHAINS}")
@@ -502,10 +502,18 @@ def check_scan(design, masters, netlist, stitched, misses):
 
 
 # SPARE CELLS
+# Spares that a metal-only change has taken are logic like any other cell.
+USED = set()
+
+
+def is_spare(name):
+    return bool(SPARE.match(name)) and name not in USED
+
+
 # Spare clusters are added once the chains are stitched. Every input of a spare
 # gate hangs on a spare tie cell, and nothing reads a spare output.
 def check_spares(design, masters, stitched, misses):
-    spares = {name: entry[0] for name, entry in design["components"].items() if SPARE.match(name)}
+    spares = {name: entry[0] for name, entry in design["components"].items() if is_spare(name)}
     if not stitched:
         misses.check(not spares, f"spares: {len(spares)} spare cells before the chains are stitched")
         return
@@ -543,6 +551,19 @@ def check_spares(design, masters, stitched, misses):
             elif direction == "OUTPUT" and loads.get(net):
                 loaded.append(f"{name}/{pin}")
     misses.check(not floating, f"spares: {len(floating)} spare inputs not on a spare tie cell, such as {floating[:1]}")
+
+    # A spare that a metal-only change took has every input on a real net.
+    tied = []
+    for name in sorted(USED):
+        master = design["components"].get(name, [None])[0]
+        if not misses.check(master is not None, f"spares: {name}, listed as used, is not in the layout"):
+            continue
+        for pin, direction in masters[master]["pins"].items():
+            if direction == "INPUT" and drivers.get(pins_on_net.get((name, pin))) in ties:
+                tied.append(f"{name}/{pin}")
+    misses.check(not tied, f"spares: {len(tied)} inputs of used spares still on a tie cell, such as {tied[:1]}")
+    if USED:
+        print(f"spares: {len(USED)} used by a metal-only change, every input on a real net")
     misses.check(not loaded, f"spares: {len(loaded)} spare outputs drive other cells, such as {loaded[:1]}")
 
     clusters = {SPARE.match(name).group(1) for name in spares}
@@ -563,7 +584,14 @@ def main():
                         help="without --stage: place for unstitched chains, chains for stitched ones")
     parser.add_argument("--settings", default=str(ROOT / "flow"), help="folder of the flow's scripts")
     parser.add_argument("--interface", default=str(ROOT / "doc" / "interface.rst"))
+    parser.add_argument("--used-spares", help="report of a metal-only change, whose 'spare NAME MASTER' lines "
+                                              "name the spares it took")
     args = parser.parse_args()
+    if args.used_spares:
+        USED.update(line.split()[1] for line in Path(args.used_spares).read_text().splitlines()
+                    if line.startswith("spare "))
+        if not USED:
+            parser.error(f"{args.used_spares} names no used spare")
 
     stage = args.stage or ("chains" if args.chains == "stitched" else "place")
     if args.stage and args.chains and (args.chains == "stitched") != (STAGES.index(stage) >= STAGES.index(STITCHED_FROM)):

@@ -1,0 +1,1 @@
+d71441dcca21c790125c0ea57e422f7118544a425b7a5af5fef6dbe592a31600
