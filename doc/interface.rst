@@ -3,7 +3,8 @@ Beam decoder interface
 
 This note gives everything that is seen at the ports and registers of
 ``beam_decoder``, fully enough to verify the block from it. Decoding itself is
-specified in ``doc/spec.rst``.
+specified in ``doc/spec.rst``. It covers releases 1.0 and 1.1, which differ
+only in the drop flags of ``STATUS`` and the revision in ``PARAMS``.
 
 Ports
 -----
@@ -228,7 +229,8 @@ ignores writes. Writes to read-only registers are ignored.
      - ``PARAMS``
      - RO
      - K
-     - bits 7:0 K, bits 15:8 cycles of a period (``0x0000A080`` at K = 128)
+     - bits 7:0 K, bits 15:8 cycles of a period, bits 23:16 revision
+       (``0x0011A080`` at K = 128 in release 1.1)
    * - ``0x0004``
      - ``MARGIN``
      - RW
@@ -240,7 +242,8 @@ ignores writes. Writes to read-only registers are ignored.
      - RO
      - 3
      - bit 0 slot 0 discarding, bit 1 slot 1 discarding, bits 3:2 held
-       flags of slot 0's contexts 1 and 0, bits 5:4 those of slot 1
+       flags of slot 0's contexts 1 and 0, bits 5:4 those of slot 1,
+       bit 6 slot 0 dropped a step, bit 7 slot 1 dropped a step
    * - ``0x000C``
      - ``STEPS``
      - RO
@@ -265,10 +268,41 @@ ignores writes. Writes to read-only registers are ignored.
 The reset column gives the value after a core reset. The register port reset
 changes no register.
 
+The revision in ``PARAMS`` bits 23:16 holds the major release in bits 23:20
+and the minor one in bits 19:16. Release 1.1 reads ``0x11``. Release 1.0 has
+no revision field and reads 0 there, as it does in ``STATUS`` bits 7:6.
+
 A chunk takes the margin when the list starts its first step, which can be up
 to two steps after that step's beats were accepted. To give a chunk a new
 margin, write ``MARGIN`` before its first step is sent and after the list has
 started every earlier chunk of both slots (``STEPS`` has advanced past them).
+
+Drop flags
+~~~~~~~~~~
+
+From release 1.1, ``STATUS`` bit 6 is the drop flag of slot 0 and bit 7 that
+of slot 1. A slot discards (``STATUS`` bits 1:0) from a core reset until the
+loader takes a first beat of that slot with ``sc_first``. The flag of a slot
+is set when the loader drops a whole step of that slot because the slot
+discards, that is, when it takes a first beat (``sc_start`` high) of that
+slot with ``sc_first`` low while the slot discards. Only a core reset clears
+the flag. A ``CONTROL`` write and the register port reset leave it as it is.
+A set flag therefore means that the slot lost steps since the last core
+reset.
+
+Nothing else sets a flag. Beats that the loader drops while it waits for a
+first beat (``sc_start`` low, such as the rest of a step that a core reset
+cut) do not, and neither does the step with ``sc_first`` that ends the
+discard, nor any step of a slot that does not discard.
+
+The flag is set at the first ``clk_core`` edge after the edge at which the
+dropped step's first beat is transferred (``sc_valid`` and ``sc_ready``
+high). The loader takes that beat in the cycle after its transfer, because
+beats wait in the skid buffer only behind a stalled first beat and leave it
+within a few cycles, long before the next step's first beat arrives. A
+``STATUS`` read returns the flags as they are in the ``clk_core`` cycle in
+which the core makes the access, so it sees every flag set at an earlier
+edge. A read whose ``reg_req`` rises after that edge always sees the flag.
 
 Resets
 ------
@@ -341,6 +375,9 @@ Where requests meet
    * - counters
      - an increment and a ``CONTROL`` clear in one cycle
      - the clear
+   * - drop flags
+     - a flag set and a ``STATUS`` read made in one cycle
+     - the read returns the flag as it was before that cycle's edge
    * - chunk contexts
      - a chunk's first step with both contexts of its slot held
      - the step waits

@@ -230,7 +230,8 @@ Score loader
 * After a core reset each slot discards its steps until a step of that slot
   arrives with ``sc_first``. A discarded step's beats are accepted and dropped.
   Each slot has its own discard flag, so a slot whose chunk was cut by the reset
-  never resumes it mid-chunk.
+  never resumes it mid-chunk. From release 1.1 a step dropped this way also
+  sets the slot's drop flag, which only a core reset clears.
 
 Expansion
 ~~~~~~~~~
@@ -373,3 +374,40 @@ equivalence proof check again. ``runs/`` records the change and its cost.
 The outline is frozen with it: a die of 307.098 x 205.470 um (63,099 um2),
 1.5:1 with the long edge north, whose core of 304.938 x 203.310 um held the
 synthesised netlist and the macros at 62.0% at the floorplan.
+
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change of the released layout of release 1.0. It
+adds two read-only register fields and changes nothing else at the ports.
+
+* ``STATUS`` bits 7:6 are sticky drop flags, bit 6 for slot 0 and bit 7 for
+  slot 1. The loader sets a slot's flag when it drops a whole step of that
+  slot because the slot discards (a first beat without ``sc_first``).
+* ``PARAMS`` bits 23:16 hold the revision, ``0x11``. Release 1.0 reads 0 in
+  both fields.
+
+The flags are two flops ``dropped[1:0]`` in the score loader, beside
+``cur_slot`` and ``cur_drop`` under the open-step clock gate, whose enable
+holds the synchronised reset and every first beat that the loader takes. A
+flag can change only at such an edge. On the edge that ends the cycle in which
+a discarding slot's first beat is taken (``open_drop``), the flag of that
+beat's slot is set. At the other edges of the gate each flag keeps its value
+through its own OR term, so the flags are registers that keep their own output
+as a data input, and the held-register check must list them by name. A gate
+that opens only when a flag is set would be a new clock gate, and none of the
+spare cells of the released layout is one. The register block reads the flags
+in ``STATUS`` and returns the constant ``{8'd0, 8'h11, PERIOD, K}`` for
+``PARAMS``.
+
+A clear by a ``CONTROL`` write was considered and left out, because no clock
+gate of the loader opens on such a write. A slot discards only from a core
+reset until its first chunk starts. A flag can only be set in that window, so
+a clear by core reset alone loses nothing.
+
+The released sources stay as they are, so that the Makefile still rebuilds
+the database of release 1.0. Every RTL and test change of release 1.1 is a
+patch in ``eco/`` (``rtl.patch``, ``tests.patch`` and ``design.patch``), and
+``make r11-src`` applies them to a copy of the sources in ``build/r11/src/``.
+The exact timing of a flag, as a host sees it, is given in
+``doc/interface.rst``.
