@@ -315,6 +315,14 @@ r11-layout: $(R11_FLOW)/final/$(TOP).odb
 r11-base-check: $(FLOW)/final/$(TOP).odb
 	python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
 
+# The digest must fail on a copy of the 1.1 layout with one spare cell moved.
+.PHONY: r11-base-bad
+r11-base-bad: $(R11_FLOW)/final/$(TOP).odb
+	@mkdir -p $(R11)/bad
+	awk '/^COMPONENTS /{inside = 1} inside && !moved && /^ *- spare_4_ao22_0 /{sub(/\( [0-9]+ /, "( 1080 "); moved = 1} {print}' \
+	  $(R11_FLOW)/final/$(TOP).def > $(R11)/bad/moved_spare.def
+	! python3 flow/base_digest.py --def $(R11)/bad/moved_spare.def --expect eco/base.sha256
+
 $(R11_FLOW)/final/$(TOP).odb: $(FLOW)/final/$(TOP).odb eco/base.sha256 flow/base_digest.py $(LAYOUT_SETUP) \
     flow/metal_eco.tcl flow/eco_release_1_1.tcl flow/scan_trace.tcl
 	$(call run_stage, python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256 \
@@ -342,8 +350,21 @@ r11-views: $(R11_SRC)/design.json $(R11_FLOW)/gds/$(TOP).gds
 r11-views-check: r11-views
 	$(R11_MAKE) views-check
 
-r11-checks: $(R11_SRC)/design.json $(R11_FLOW)/synth/$(TOP).v $(R11_FLOW)/final/$(TOP).odb
-	$(R11_MAKE) targets scan-shift equiv-eco bench-xstate
+r11-checks: r11-targets r11-scan-shift r11-equiv r11-bench-xstate
+
+.PHONY: r11-targets r11-scan-shift r11-equiv r11-bench-xstate r11-bench r11-unit r11-cases-current
+
+r11-targets: $(R11_SRC)/design.json $(R11_FLOW)/synth/$(TOP).v $(R11_FLOW)/final/$(TOP).odb
+	$(R11_MAKE) targets
+
+r11-scan-shift: $(R11_SRC)/design.json $(R11_FLOW)/final/$(TOP).odb
+	$(R11_MAKE) scan-shift
+
+r11-equiv: $(R11_SRC)/design.json $(R11_FLOW)/synth/$(TOP).v $(R11_FLOW)/final/$(TOP).odb
+	$(R11_MAKE) equiv-eco
+
+r11-bench-xstate r11-bench r11-unit r11-cases-current: r11-%: $(R11_SRC)/design.json
+	$(R11_MAKE) $*
 
 r11-signoff: r11-gds r11-views
 	signoff run signoff/beam_decoder_1_1.toml --release -j $(SIGNOFF_THREADS)
