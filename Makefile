@@ -310,7 +310,8 @@ $(R11_FLOW)/synth/$(TOP).v: $(R11_SRC)/design.json $(SDC) tools/synth.tcl
 .PHONY: r11-layout r11-base-check
 
 r11-layout: $(R11_FLOW)/final/$(TOP).odb
-	@cat $(R11_FLOW)/final/eco.rpt
+	$(MAKE) --no-print-directory -j2 $(R11_FLOW)/timing/slack.rpt
+	@cat $(R11_FLOW)/final/eco.rpt $(R11_FLOW)/timing/slack.rpt
 
 r11-base-check: $(FLOW)/final/$(TOP).odb
 	python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
@@ -329,6 +330,26 @@ $(R11_FLOW)/final/$(TOP).odb: $(FLOW)/final/$(TOP).odb eco/base.sha256 flow/base
 	  && FLOW_OUT=$(@D) FLOW_IN=$< ECO_CHANGE=flow/eco_release_1_1.tcl THREADS=$(ROUTE_THREADS) \
 	  $(RUN_LAYOUT) flow/metal_eco.tcl \
 	  && python3 flow/base_digest.py --def $(@D)/$(TOP).def --expect eco/base.sha256)
+
+# TIMING OF THE CHANGE
+# Both modes at SS and FF, before the change on release 1.0's final layout and
+# after it on 1.1's, each extracted once and timed one corner to a session as
+# sign-off does (runs/eco_timing_gap.rst). The two layouts are timed side by side.
+R11_TIMING = FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) THREADS=4 \
+  openroad -no_init -no_splash -threads 4 -exit flow/metal_eco_timing.tcl
+
+$(R11_FLOW)/timing/before/metal_eco_timing.rpt: $(FLOW)/final/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) \
+    flow/metal_eco_timing.tcl
+	$(call run_stage, FLOW_IN_DEF=$(FLOW)/final/$(TOP).def FLOW_OUT=$(@D) $(R11_TIMING))
+
+$(R11_FLOW)/timing/after/metal_eco_timing.rpt: $(R11_FLOW)/final/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) \
+    flow/metal_eco_timing.tcl
+	$(call run_stage, FLOW_IN_DEF=$(R11_FLOW)/final/$(TOP).def FLOW_OUT=$(@D) $(R11_TIMING))
+
+$(R11_FLOW)/timing/slack.rpt: $(R11_FLOW)/timing/before/metal_eco_timing.rpt \
+    $(R11_FLOW)/timing/after/metal_eco_timing.rpt flow/slack_table.py
+	python3 flow/slack_table.py $(wordlist 1,2,$^) > $@.part
+	mv $@.part $@
 
 # GDS, VIEWS AND CHECKS OF RELEASE 1.1
 # The views and the project's checks are those of release 1.0, run again on the

@@ -189,3 +189,69 @@ Second review of the plan
      - A chunk's first step starts only when its slot has a free context.
      - ``test=backpressure``: a 140-step tail chunk behind a chunk whose
        last beat is held; the third chunk waits for a context
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan of the metal-only change for release 1.1 (drop flags in ``STATUS``,
+revision in ``PARAMS``) was reviewed in the same way, against the released
+project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Flags cleared by a ``CONTROL`` write as well as by a core reset change
+       in cycles where no gate of the released layout opens, and no spare is
+       a clock gate, so the flags would hold through a multiplexer against
+       the clock-gating target.
+     - serious
+     - A slot discards only from a core reset until its first chunk, so the
+       flags are cleared by a core reset alone and clocked from the score
+       loader's open-step gate (``u_open_gate``), in the patched RTL and in
+       the layout alike.
+     - held-register check of the 1.1 netlist with its own allow list
+       (``make r11-targets``); two-step proof ``make r11-equiv``; sign-off's
+       ``equiv`` and ``rtl`` on the 1.1 netlist
+   * - R2
+     - A release run of 1.1's own configuration finds no row of its name in
+       ``runs/signoff.csv``, and ``--record`` cannot be combined with
+       ``--release``.
+     - serious
+     - One whole run of 1.1's configuration with ``--record``, committed
+       before the release run.
+     - the ``record`` check of the 1.1 release run
+   * - R3
+     - Six new bench runs would break the design check's limits (twelve runs,
+       40 s together), and a run that only checks that the flags stay clear
+       cannot fail on 1.0's netlist.
+     - moderate
+     - One new run, ``test=drop_flags``, for both slots; the workload run and
+       every other run compare the whole ``STATUS`` word at their end.
+     - ``test=drop_flags`` fails on release 1.0's final netlist and passes on
+       1.1's (``runs/function_1_1.rst``)
+   * - R4
+     - A second bench, mutants, coverage, the metal-only stage and a second
+       proof would take CI far past its target.
+     - moderate
+     - 1.0's mutants and coverage move to ``make signoff``, since its RTL and
+       bench no longer change; the metal-only stage starts from the final
+       database that CI already builds.
+     - ``tests/ci.sh``; CI time in the README
+   * - R5
+     - Tracing the ECO stage's 4.3 ps setup gap could edit scripts that 1.0's
+       layout depends on, so make would rebuild a different base and 1.1
+       would pass ``frozen`` against a layout that was never released.
+     - serious
+     - A digest of 1.0's final components (master, place, orientation, fill
+       included) in ``eco/base.sha256`` and the release record; the
+       metal-only stage stops on a mismatch; the timing of the change is in
+       the new stage's own script.
+     - ``make r11-layout`` checks the digest before and after the change;
+       ``make r11-base-bad`` fails on a copy with one spare moved

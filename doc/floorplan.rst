@@ -222,3 +222,9 @@ same metal change. Spares are named by cluster and kind (``spare_7_nand2_1``,
 ``spare_7_flop``, ``spare_7_tie_high``). The floorplan check counts them and
 fails on a spare input that is not on a spare tie cell, a spare output that
 drives a cell and a spare on a chain.
+
+Release 1.1 took 22 spares of clusters 4, 6, 19 and 20 (two flops, three
+NOR2, four AO22, two AOI22 and eleven inverters), which the
+floorplan check then treats as logic (``--used-spares``). The other 386
+gates and all 24 clusters' tie cells are left for later changes
+(``runs/metal_eco_1_1.rst``).
