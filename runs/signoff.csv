@@ -13,3 +13,17 @@ beam_decoder,setup_slack_ns,0.046065
 beam_decoder,synth_cells,66455
 beam_decoder,timed_endpoints,65585
 beam_decoder,wire_length_um,1.16089e+06
+beam_decoder-1.1,bench_cycles_per_step,160
+beam_decoder-1.1,cell_area_um2,12451.5
+beam_decoder-1.1,core_area_um2,61996.9
+beam_decoder-1.1,die_area_um2,63099.4
+beam_decoder-1.1,excepted_endpoints,370
+beam_decoder-1.1,exceptions,10
+beam_decoder-1.1,hold_slack_ns,0.010018
+beam_decoder-1.1,max_delays_ns,0.8333
+beam_decoder-1.1,period_ns,0.8333
+beam_decoder-1.1,power_mw,165.525
+beam_decoder-1.1,setup_slack_ns,0.046009
+beam_decoder-1.1,synth_cells,66176
+beam_decoder-1.1,timed_endpoints,65593
+beam_decoder-1.1,wire_length_um,1.16149e+06
