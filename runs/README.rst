@@ -199,3 +199,71 @@ files beside this one.
      - 81,833
      - 12,634 + 28,420
      - ``release.rst``
+   * - t1
+     - 114548b
+     - timing of release 1.0's final layout, flow against sign-off: tied
+       inputs switching together in the layout tool's timer
+     - +46.1
+     - 0
+     - +10.1
+     - 
+     - 
+     - 81,833
+     - 
+     - ``eco_timing_gap.rst``
+   * - d4
+     - 114548b
+     - clean clone, make finish: component digest equal to the released base
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``metal_eco_1_1.rst``
+   * - e1
+     - working tree
+     - release 1.1, first metal-only layout (20 spares), sign-off slack alone
+     - +46.1
+     - 0
+     - +1.9
+     - 
+     - 0
+     - 81,833
+     - 12,634 + 28,420
+     - ``metal_eco_1_1.rst``
+   * - e2
+     - 30240de
+     - release 1.1 with two spare inverters on a scan input (22 spares),
+       sign-off slack alone and the stage's own timing
+     - +46.0
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 81,833
+     - 12,634 + 28,420
+     - ``metal_eco_1_1.rst``
+   * - r7
+     - ec57915
+     - release 1.1, whole sign-off with --record: SIGNOFF PASS
+     - +46.0
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 81,833
+     - 12,634 + 28,420
+     - ``signoff_runs.rst``, ``metal_eco_1_1.rst``
+   * - d5 to d7
+     - 30240de
+     - release 1.1, DRC alone, seeds 2 to 4, 131 windows each
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``drc_draws.rst``

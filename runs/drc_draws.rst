@@ -152,3 +152,69 @@ anywhere (``routing`` check of the whole sign-off).
    ...............................
    ...............................
    .........#...............#.#...
+
+Release 1.1
+-----------
+
+The layout of release 1.1 differs from release 1.0's in the metal of 45
+nets. We ran the drc check alone on it with the same three further seeds
+(runs d5 to d7, beside the record run r7, whose draw is the default seed),
+each into its own folder:
+
+::
+
+   signoff run signoff/beam_decoder_1_1.toml --only drc --seed N --out build/signoff/drc11_seedN -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+     - Time
+   * - whole sign-off r7 (default seed)
+     - 131
+     - pass, 0 violations of 258 rules
+     - 70,367 in 16 rules
+     - ended 69 min into the whole run
+   * - seed 2
+     - 131
+     - pass, 0 violations
+     - 71,390 in 16 rules
+     - 109 min at 2 cores
+   * - seed 3
+     - 131
+     - pass, 0 violations
+     - 71,340 in 16 rules
+     - 111 min at 2 cores
+   * - seed 4
+     - 131
+     - pass, 0 violations
+     - 68,414 in 15 rules
+     - 109 min at 2 cores
+
+A seed draws the same windows on both releases, since the die is the same.
+``runs/drc_windows.py`` with the 1.1 layout and the metal-only stage's
+report lists the windows that hold wires of the nets the stage routed again
+(the 42 nets on changed pins and the 2 that the router moved beside them):
+
+::
+
+   $PYTHON_EXE runs/drc_windows.py --def build/r11/flow/final/beam_decoder.def \
+     --report build/r11/flow/final/eco.rpt run=... seed2=... seed3=... seed4=...
+   rerouted nets: wires in 47 windows, 39 of them judged
+   run: 20 of the 47 windows
+   seed2: 17 of the 47 windows
+   seed3: 24 of the 47 windows
+   seed4: 22 of the 47 windows
+
+The eight windows that no draw judged hold parts of the long flag wires and
+their repeater taps: column 10 row 19, column 12 row 19 (4 nets), columns 4
+and 5 of row 18, column 14 row 18, column 4 row 17 and column 3 of rows 15
+and 14, on the grid of 31 by 21 windows with row 0 at the south edge. The
+windows around the two flag flops, the repeaters and the read data
+registers (column 9 row 18 with 14 nets, column 13 row 18 with 12, columns 1
+and 2 of row 10 with 15 and 12) were each judged by at least one draw. The
+router reported no violation on the rerouted nets, and the sign-off's
+routing check passed on the whole layout.

@@ -38,3 +38,20 @@ release bars leave no row standing.
 
 The CI run (``.ci/run`` with an empty ``HOME``) on a clean clone of the same
 commit passed 13 of 13 checks in 2,883 s.
+
+Released base
+~~~~~~~~~~~~~
+
+The base layers of release 1.0 are its final layout's components: every
+cell, tap, spare and filler with its master, place and orientation.
+``flow/base_digest.py`` hashes them from the final DEF, and a later
+metal-only change must keep them. The digest of the layout that the flow
+builds from this release is kept in ``eco/base.sha256``::
+
+   base_digest: d71441dcca21c790125c0ea57e422f7118544a425b7a5af5fef6dbe592a31600 over 688389 components
+
+The final DEF that the release run built from its clean clone of f15f202,
+the one in the working folder and one rebuilt from a clean clone of commit
+114548b (run d4) are equal byte for byte (sha256 ``193a99aae0ad124b...``),
+so the digest is that of the released layout. The metal-only stage of
+release 1.1 stops unless the rebuilt base gives it.

@@ -120,3 +120,69 @@ project's own checks passed on the same layout: layout targets with the
 held-register check, their 31 faulty layouts and 4 faulty netlists, the
 scan shift through all 16 chains, the equivalence proof (44 s), the
 four-state reset run and the views against the block.
+
+Release 1.1, run r7
+-------------------
+
+The whole sign-off of release 1.1's configuration ran once with
+``--record`` on the layout of the metal-only stage, so that the release run
+finds rows of its name in ``runs/signoff.csv``:
+
+::
+
+   signoff run signoff/beam_decoder_1_1.toml --record -j 8
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        6 of 6 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS beam_decoder-1.1: 30 passed; not applicable: antenna, levels, faults, record
+
+A first start of the same run was killed by the kernel for lack of memory
+54 minutes in, while three DRC draws and the stage's eight timing sessions
+ran beside it. The second ran with the DRC draws alone beside it and took 69
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r6)
+     - Release 1.1 (r7)
+   * - setup slack, SS (ps)
+     - +46.07
+     - +46.01
+   * - hold slack, FF, both modes (ps)
+     - +10.07
+     - +10.02
+   * - workload power (mW)
+     - 165.52
+     - 165.52
+   * - static drop VDD / VSS
+     - 1.09% / 1.08%
+     - 1.09% / 1.08%
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 100% / 100% (669 lines, 181 branches)
+   * - mutants caught, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+   * - synthesised cells
+     - 66,455
+     - 66,176 (the patched RTL's own synthesis)
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted (``frozen``)
+     -
+     - 45
+
+Both margins shrank by about 0.05 ps on the same paths as release 1.0's,
+which the change does not touch; the new flag wires add coupling to the
+nets they cross, clock nets among them (``runs/metal_eco_1_1.rst``). The
+patched RTL's own synthesis has 279 cells fewer than release 1.0's. It is
+only the reference of the equivalence proof, since the layout keeps
+release 1.0's cells. The sign-off's ``frozen`` check counts 45 rerouted
+nets, one more than the stage's own count of 44, which compares a
+signature of each net's wires; the difference was not traced.
