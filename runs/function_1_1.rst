@@ -62,6 +62,11 @@ and ``core_reset`` in 110 s.
      - pass
      - ``core_reset`` passes, the others not run
 
+The whole sign-off r7 then ran all eleven runs on the 1.1 synthesis and on
+the final netlist of the committed 1.1 layout, from three random starts and
+from all ones, and all passed (``gatesim``, 22 of 22 items). CI runs
+``drop_flags`` on that netlist too.
+
 Sign-off checks
 ---------------
 
