@@ -267,3 +267,27 @@ files beside this one.
      - 81,833
      - 
      - ``drc_draws.rst``
+   * - c2
+     - e24f0c6
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone, beside the release
+       run at low priority: 27 of 27 checks passed in 5,183 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``release.rst``
+   * - v1.1
+     - cc9896d
+     - clean clone, make signoff in parts: releases 1.0 and 1.1 with
+       --release, SIGNOFF PASS for each, and their own checks
+     - +46.0
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 81,833
+     - 12,634 + 28,420
+     - ``release.rst``

@@ -55,3 +55,83 @@ the one in the working folder and one rebuilt from a clean clone of commit
 114548b (run d4) are equal byte for byte (sha256 ``193a99aae0ad124b...``),
 so the digest is that of the released layout. The metal-only stage of
 release 1.1 stops unless the rebuilt base gives it.
+
+Release 1.1
+===========
+
+Release 1.1 is commit cc9896d (the layout scripts, patches and sign-off
+configuration of 30240de to e24f0c6, and the record rows of the whole run
+r7). We cloned the repository into an empty folder beside the shared one,
+with ``build`` a link to an empty folder, and ran ``make signoff`` in parts
+so that the runs overlapped where no two whole sign-offs met:
+
+#. ``make gds views`` at e24f0c6 rebuilt release 1.0 from RTL to GDS and its
+   views (30 minutes). The clone was then fast-forwarded to cc9896d, which
+   adds only the rows of ``runs/signoff.csv``, so that the record check of
+   release 1.1 finds them. No built file depends on that file.
+#. ``make signoff`` then found release 1.0's layout and views up to date and
+   ran its whole sign-off with ``--release`` (68 minutes). Beside it,
+   ``make r11-src r11-synth``, the metal-only stage, its timing before and
+   after, ``make r11-gds`` and ``make r11-views`` built release 1.1 (41
+   minutes), and ``make r11-checks r11-views-check`` ran release 1.1's own
+   checks (7 minutes).
+#. When release 1.0's sign-off had ended, ``make signoff`` was stopped at
+   the start of its own checks, and release 1.0's own checks (``make
+   targets scan-shift equiv bench-xstate views-check``) and ``make
+   r11-signoff SIGNOFF_THREADS=10`` (release 1.1's whole sign-off with
+   ``--release`` and its own checks again) ran side by side.
+
+The metal-only stage in the clone passed the digest check of the rebuilt
+base, and its 1.1 layout is byte for byte the one of run r7 (DEF sha256
+``c65ea73e9c0a99ab...``); its rebuilt views equal the committed ones in
+``views/1.1/``.
+
+::
+
+   signoff run signoff/beam_decoder.toml --release -j 8
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   figures: ... power_mw=165.52 setup_slack_ns=0.046065 hold_slack_ns=0.010072 ...
+   SIGNOFF PASS beam_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+   make targets scan-shift equiv bench-xstate views-check
+   CHECK PASS
+   HELD REGISTERS PASS
+   scan-shift: final in 20 s
+   equiv: final in 36 s, exit 0
+   xstate four-state: BENCH PASS
+
+   signoff run signoff/beam_decoder_1_1.toml --release -j 10
+   PASS  lock         1 of 1 items passed
+   PASS  rebuilt      8 of 8 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       16 of 16 items passed
+   figures: ... power_mw=165.52 setup_slack_ns=0.046009 hold_slack_ns=0.010018 ...
+   SIGNOFF PASS beam_decoder-1.1: 31 passed; not applicable: antenna, levels, faults
+
+   make r11-checks r11-views-check
+   scan: 16 chains of 891 to 892 flops, 14258 of 14258 flops chained
+   spares: 22 used by a metal-only change, every input on a real net
+   CHECK PASS
+   HELD REGISTERS PASS
+   scan-shift: final in 95 s
+   equiv-eco: RTL against synthesis in 29 s, exit 0
+   equiv-eco: synthesis against final in 143 s, exit 0
+   xstate four-state: BENCH PASS
+
+Both whole sign-offs gave ``SIGNOFF PASS`` with every recorded figure of
+runs r6 and r7 again (the record checks compare 16 items each), and the
+rebuilt views equalled the committed ones of each release. Release 1.1's
+sign-off took 68 minutes at 10 threads. Nothing was open in either.
+
+The CI run (``.ci/run`` with an empty ``HOME``) on a clean clone of e24f0c6
+ran beside the release run at low priority and passed 27 of 27 checks in
+5,183 s (run c2).
