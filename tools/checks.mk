@@ -6,6 +6,7 @@ FLOW ?= build/flow
 CHECK_FLOW ?= $(FLOW)
 HELD_ALLOW ?= flow/held_registers.allow
 USED_SPARES ?=
+TARGETS_OPTIONS ?=
 THREADS ?= 4
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -30,7 +31,7 @@ CHECK_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # LAYOUT TARGETS
 targets: $(CHECK_ODB)
 	python3 flow/check_floorplan.py --def $(CHECK_DEF) --netlist $(CHECK_SYNTH) --stage $(CHECK_STAGE) \
-	  $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+	  $(if $(USED_SPARES),--used-spares $(USED_SPARES)) $(TARGETS_OPTIONS)
 	python3 flow/check_held_registers.py --netlist $(if $(filter final,$(CHECK_STAGE)),$(CHECK_FLOW)/final/$(TOP).v,$(CHECK_SYNTH)) \
 	  --liberty $(CHECK_LIBERTY) --allow $(HELD_ALLOW)
 
@@ -38,7 +39,7 @@ targets: $(CHECK_ODB)
 # from the layouts before and after stitching.
 targets-bad: $(CHECK_FLOW)/place/place.odb $(CHECK_FLOW)/chains/chains.odb
 	python3 tests/targets/bad_layouts.py --def $(CHECK_FLOW)/chains/chains.def --place-def $(CHECK_FLOW)/place/place.def \
-	  --netlist $(CHECK_SYNTH) --out $(CHECKS)/targets_bad --jobs $(THREADS)
+	  --netlist $(CHECK_SYNTH) --out $(CHECKS)/targets_bad --jobs $(THREADS) $(TARGETS_OPTIONS)
 	python3 tests/targets/bad_netlists.py --netlist $(CHECK_SYNTH) --liberty $(CHECK_LIBERTY) \
 	  --out $(CHECKS)/held_bad --jobs $(THREADS)
 
