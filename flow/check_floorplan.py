@@ -20,6 +20,10 @@ SLVT_SHARE = 35.0           # percent of the logic cells, at most
 CHAINS = 16
 BANK_STEP_UM = 25.0         # most distance between the centres of neighbouring list banks
 
+# Synchronisers by instance, first stage then second
+SYNCHRONISERS = [("u_rst_core", "rst_n_meta", "rst_n_sync"), ("u_rst_reg", "rst_n_meta", "rst_n_sync"),
+                 ("u_req_sync", "meta", "q"), ("u_ack_sync", "meta", "q")]
+
 # Stages of the flow in order. Chains are stitched from "chains" on, and wires
 # exist from "route" on.
 STAGES = ["place", "chains", "cts", "route", "final"]
@@ -353,6 +357,53 @@ def check_vt(design, masters, misses):
     misses.check(bool(logic), "vt: no logic cells")
     misses.check(share <= SLVT_SHARE, f"vt: SLVT on {share:.1f}% of the logic cells, more than {SLVT_SHARE:.0f}%")
 
+    # Share by unit
+    # Cells without a hierarchical name (repair, hold and clock buffers, spares
+    # and the top module's own gates) count as the top level.
+    units = {}
+    for name, entry in design["components"].items():
+        if masters[entry[0]]["block"] or PHYSICAL.match(entry[0]):
+            continue
+        unit = name.replace("\\", "").split(".", 1)[0] if "." in name else "top level"
+        counts = units.setdefault(unit, [0, 0])
+        counts[0] += 1
+        counts[1] += entry[0].endswith("_SL")
+    print(f"vt: {'unit':<16} {'cells':>7} {'SLVT':>6} {'of unit':>8} {'of all':>7}")
+    for unit, (cells, slvt_cells) in sorted(units.items(), key=lambda item: (-item[1][0], item[0])):
+        print(f"vt: {unit:<16} {cells:>7} {slvt_cells:>6} {100.0 * slvt_cells / cells:>7.1f}% "
+              f"{100.0 * slvt_cells / max(len(logic), 1):>6.1f}%")
+
+
+# SYNCHRONISERS
+# The two stages of a synchroniser must stand side by side, so that wire does not
+# eat the settling time between them. Their distance is the gap between the two
+# cells' boxes, x and y added, and is 0 when they abut in a row or across rows.
+# A bound of 2 um passes stages that abut or stand a few rows apart (a row is
+# 0.27 um, a scan flop 1.35 um wide) with the inverter between them, and still
+# fails a pair that the placer has pulled toward different loads.
+def check_synchronisers(design, masters, limit, misses):
+    plain = {name.replace("\\", ""): name for name in design["components"]
+             if name.startswith(tuple(unit + "." for unit, _, _ in SYNCHRONISERS))}
+    for unit, first, second in SYNCHRONISERS:
+        boxes = []
+        for stage in (first, second):
+            pattern = re.compile(rf"{re.escape(unit)}\.{stage}(\$\w+)?")
+            found = [name for plain_name, name in plain.items() if pattern.fullmatch(plain_name)]
+            if not found:
+                misses.check(False, f"synchronisers: {unit}.{stage} not found")
+            elif len(found) > 1:
+                misses.check(False, f"synchronisers: {unit}.{stage} matches {len(found)} cells")
+            elif design["components"][found[0]][1] is None:
+                misses.check(False, f"synchronisers: {unit}.{stage} is not placed")
+            else:
+                boxes.append(box_of(design, masters, found[0]))
+        if len(boxes) < 2:
+            continue
+        a, b = boxes
+        distance = round(max(0.0, b[0] - a[2], a[0] - b[2]) + max(0.0, b[1] - a[3], a[1] - b[3]), 3)
+        print(f"synchronisers: {unit} {first} to {second}, {distance:.2f} um between the cells")
+        misses.check(distance <= limit, f"synchronisers: {unit} stages {distance:.2f} um apart, more than {limit:g} um")
+
 
 # SCAN
 def check_scan(design, masters, netlist, stitched, misses):
@@ -586,6 +637,8 @@ def main():
     parser.add_argument("--interface", default=str(ROOT / "doc" / "interface.rst"))
     parser.add_argument("--used-spares", help="report of a metal-only change, whose 'spare NAME MASTER' lines "
                                               "name the spares it took")
+    parser.add_argument("--synchroniser-distance", type=float, metavar="UM",
+                        help="most gap between the two stages of each synchroniser")
     args = parser.parse_args()
     if args.used_spares:
         USED.update(line.split()[1] for line in Path(args.used_spares).read_text().splitlines()
@@ -616,6 +669,8 @@ def main():
     check_pins(design, args.interface, misses)
     check_layers(design, vias, args.settings, routed, misses)
     check_vt(design, masters, misses)
+    if args.synchroniser_distance is not None:
+        check_synchronisers(design, masters, args.synchroniser_distance, misses)
     check_scan(design, masters, args.netlist, stitched, misses)
     check_spares(design, masters, stitched, misses)
 

@@ -121,9 +121,39 @@ def chain_stages(stage_dir):
     return chains, latches
 
 
+# SYNCHRONISER STAGES
+def synchroniser_stage(layout, unit, stage):
+    pattern = re.compile(rf"{re.escape(unit)}\.{stage}(\$\w+)?")
+    found = [name for name in layout.design["components"] if pattern.fullmatch(name.replace("\\", ""))]
+    if len(found) != 1:
+        raise SystemExit(f"bad layouts: {len(found)} cells for {unit}.{stage}")
+    return found[0]
+
+
+def far_place(layout, masters, macros, name, anchor, distance=50.0):
+    """A place in the core about 50 um from the anchor cell, clear of every macro halo,
+    in a row of the anchor's orientation."""
+    design = layout.design
+    box = check_floorplan.box_of(design, masters, name)
+    _, x, y, orient = design["components"][anchor]
+    sites = round(distance / 0.054)
+    rows = 2 * round(distance / 0.54)
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]) + 0.27)
+    halos = [tuple(edge + sign * check_floorplan.HALO_UM for edge, sign in
+                   zip(check_floorplan.box_of(design, masters, macro), (-1, -1, 1, 1))) for macro in macros]
+    for step_x, step_y in ((sites, 0), (-sites, 0), (0, rows), (0, -rows)):
+        new_x, new_y = x + step_x * 0.054, y + step_y * 0.27
+        moved = (new_x, new_y, new_x + box[2] - box[0], new_y + box[3] - box[1])
+        inside = core[0] <= moved[0] and moved[2] <= core[2] and core[1] <= moved[1] and moved[3] <= core[3]
+        if inside and not any(check_floorplan.overlaps(moved, halo) for halo in halos):
+            return {"x": layout.dbu(new_x), "y": layout.dbu(new_y), "orient": orient}
+    raise SystemExit(f"bad layouts: no free place {distance:g} um from {anchor}")
+
+
 # CASES
 # Each case makes one fault and names the line that the check must print for it.
-def cases(layout, place, masters, stage_dir, out):
+def cases(layout, place, masters, stage_dir, out, synchronisers=False):
     design = layout.design
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", layout.text)
     x0, y0, x1, y1 = (int(value) for value in die.groups())
@@ -228,6 +258,17 @@ def cases(layout, place, masters, stage_dir, out):
                      swapped, flags=re.M)
     case("slvt_share", "vt: SLVT on", swapped)
 
+    # SYNCHRONISERS
+    if synchronisers:
+        unit, first, second = check_floorplan.SYNCHRONISERS[0]
+        meta, sync = (synchroniser_stage(layout, unit, stage) for stage in (first, second))
+        case("synchroniser_apart", f"synchronisers: {unit} stages",
+             set_component(text, meta, **far_place(layout, masters, macros, meta, sync)))
+        unit, _, second = check_floorplan.SYNCHRONISERS[3]
+        stage = synchroniser_stage(layout, unit, second)
+        case("synchroniser_missing", f"synchronisers: {unit}.{second} not found",
+             text.replace(f" {stage} ", f" {unit}.renamed_{second} "))
+
     # SCAN FLOPS
     chains, latches = chain_stages(stage_dir)
     flop = chains[2][5]
@@ -251,11 +292,17 @@ def cases(layout, place, masters, stage_dir, out):
     case("chain_end", "scan: chain 3 ends at scan_out[4]", crossed)
     case("chain_count", "scan: 15 chains from scan_in to scan_out, not 16",
          move_pin(text, "PIN", "scan_in[15]", net_of(layout, "PIN", "scan_in[14]")))
-    head, second, other_head = chains[1][0], chains[1][1], chains[2][0]
+    # The head of the shorter of chains 1 and 2 moves to the other, so the lengths
+    # differ by at least 2 also where the flop count leaves some chains one longer.
+    donor, taker = (1, 2) if len(chains[1]) <= len(chains[2]) else (2, 1)
+    lengths = {chain: len(flops) for chain, flops in chains.items()}
+    lengths[donor] -= 1
+    lengths[taker] += 1
+    head, second, other_head = chains[donor][0], chains[donor][1], chains[taker][0]
     rebalanced = move_pin(text, second, "SI", net_of(layout, head, "SI"))
     rebalanced = move_pin(rebalanced, head, "SI", net_of(layout, other_head, "SI"))
     rebalanced = move_pin(rebalanced, other_head, "SI", net_of(layout, head, "QN"))
-    case("chain_balance", "scan: chain lengths differ by 2", rebalanced)
+    case("chain_balance", f"scan: chain lengths differ by {max(lengths.values()) - min(lengths.values())}", rebalanced)
     chain, (latch, after) = next(iter(latches.items()))
     case("lockup_missing", f"scan: chain {chain} passes to clk_reg",
          remove_component(move_pin(text, chains[chain][after], "SI", net_of(layout, latch, "D")), latch))
@@ -305,11 +352,18 @@ def write_netlist(netlist, out):
     (out / "utilisation.v").write_text("".join(lines[:end] + extra + lines[end:]))
 
 
+def synchroniser_option(args):
+    if args.synchroniser_distance is None:
+        return []
+    return ["--synchroniser-distance", str(args.synchroniser_distance)]
+
+
 def run(case, args, out):
     path = case["def"]
     command = ["python3", str(CHECK), "--def", str(path),
                "--netlist", str(out / case["netlist"]) if case["netlist"] else args.netlist,
                "--stage", case["stage"] or args.stage]
+    command += synchroniser_option(args)
     if case["settings"]:
         command += ["--settings", str(out / case["settings"])]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -329,6 +383,8 @@ def main():
     parser.add_argument("--settings", default=str(ROOT / "flow"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--synchroniser-distance", type=float, metavar="UM",
+                        help="passed to the check, and adds the synchroniser cases")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -336,8 +392,8 @@ def main():
 
     # The good layouts must pass, or a failure below proves nothing.
     for path, stage in ((args.def_file, args.stage), (args.place_def, "place")):
-        result = subprocess.run(["python3", str(CHECK), "--def", path, "--netlist", args.netlist, "--stage", stage],
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        result = subprocess.run(["python3", str(CHECK), "--def", path, "--netlist", args.netlist, "--stage", stage]
+                                + synchroniser_option(args), stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         if result.returncode != 0:
             print(result.stdout)
             sys.exit(f"bad layouts: the good layout {path} fails already")
@@ -350,7 +406,8 @@ def main():
     masters, _ = check_floorplan.read_lef(
         [lef / "asap7_tech_1x_201209.lef", lef / "asap7sc7p5t_28_L_1x_220121a.lef",
          lef / "asap7sc7p5t_28_SL_1x_220121a.lef"] + sorted(lef.glob("fake*.lef")))
-    found = cases(layout, place, masters, Path(args.def_file).parent, out)
+    found = cases(layout, place, masters, Path(args.def_file).parent, out,
+                  synchronisers=args.synchroniser_distance is not None)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda case: run(case, args, out), found))
