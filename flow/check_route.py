@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--route", required=True, help="folder of the routing stage")
     parser.add_argument("--eco", required=True, help="folder of the ECO stage")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--key-prefix", default="",
+                        help="a grade's own keys: this prefix ahead of each key, so that its rows waive no other layout")
     args = parser.parse_args()
 
     report = Path(args.report)
@@ -105,8 +107,9 @@ def main():
     def judge(ok, text, kind=None):
         if ok:
             return
-        if kind and PENDING_KEYS[kind] in pending:
-            waived.append(f"{text} (pending: {PENDING_KEYS[kind]})")
+        key = args.key_prefix + PENDING_KEYS[kind] if kind else None
+        if key and key in pending:
+            waived.append(f"{text} (pending: {key})")
         else:
             misses.append(text)
 

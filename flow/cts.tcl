@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
 
 # TREES
 clock_tree_synthesis
+flow_hook cts_tree
 
 # The port budgets count from the mean arrival at the registers, so the
 # constraints are read again over the tree.
@@ -72,10 +73,11 @@ detailed_placement
 # Hold is judged at FF, the SRAM inputs included, once setup is repaired.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$repair_setup_options
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $cts_hold_margin
 puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
+flow_hook cts_repair
 detailed_placement
 optimize_mirroring
 check_placement

@@ -72,6 +72,7 @@ foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
 
 # MACROS AND PINS
 source $flow_dir/macros.tcl
+flow_hook floorplan_macros
 source $flow_dir/pins.tcl
 
 # TAPS
@@ -90,5 +91,6 @@ save_stage floorplan
 
 # SCAN FLOPS
 source $flow_dir/scan.tcl
+flow_hook floorplan_scan
 
 save_stage scan

@@ -14,7 +14,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # a congested M6 and 30 ps of slack. The floorplan check holds the bank order.
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density $place_density
+flow_hook place_global
 
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
@@ -25,7 +26,8 @@ detailed_placement
 # TIMING REPAIR
 # Setup only: hold is repaired once the clock tree stands.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$repair_setup_options
+flow_hook place_repair
 detailed_placement
 optimize_mirroring
 check_placement

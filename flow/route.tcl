@@ -19,8 +19,9 @@ global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$repair_setup_options
 repair_timing -hold -hold_margin 10
+flow_hook route_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 check_placement

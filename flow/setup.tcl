@@ -74,3 +74,21 @@ proc save_stage {name} {
   write_db $::env(FLOW_OUT)/$name.odb
   write_def $::env(FLOW_OUT)/$name.def
 }
+
+# SETTINGS
+# Release 1.0's values. A grade's own settings file, named by FLOW_SETTINGS,
+# changes them and adds steps of its own as hook_NAME procedures, which the
+# stages call at flow_hook NAME.
+set place_density 0.60
+set repair_setup_options {}
+set cts_hold_margin 5
+
+proc flow_hook {name} {
+  if {[llength [info procs ::hook_$name]]} {
+    uplevel #0 ::hook_$name
+  }
+}
+
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
