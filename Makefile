@@ -49,7 +49,10 @@ $(FLOW)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
 	  THREADS=$(THREADS) $(RUN_SYNTHESIS))
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
-LAYOUT_SETUP := flow/setup.tcl
+# A grade's own settings file changes the stages' settings (flow/setup.tcl).
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+LAYOUT_SETUP := flow/setup.tcl $(FLOW_SETTINGS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
 floorplan: $(FLOW)/floorplan/scan.odb
@@ -61,7 +64,10 @@ $(FLOW)/floorplan/scan.odb: $(FLOW)/synth/$(TOP).v $(SDC) $(LAYOUT_SETUP) $(FLOO
 # PLACEMENT
 place: $(FLOW)/place/report/place.summary
 
-$(FLOW)/place/place.odb: $(FLOW)/floorplan/scan.odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl
+# A grade names here what must pass before its placement starts.
+PLACE_AFTER ?=
+
+$(FLOW)/place/place.odb: $(FLOW)/floorplan/scan.odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl | $(PLACE_AFTER)
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/place.tcl)
 
@@ -140,10 +146,12 @@ $(eval $(call stage_report,route,route))
 $(eval $(call stage_report,final,$(TOP)))
 
 # ROUTED DESIGN CHECKS
+ROUTE_PENDING ?= signoff/pending
+ROUTE_PENDING_PREFIX ?=
 # Fails on what the router and the timer left, unless signoff/pending lists it.
 check-route: $(FLOW)/final/report/final.summary
 	python3 flow/check_route.py --report $(FLOW)/final/report --route $(FLOW)/route --eco $(FLOW)/eco \
-	  --pending signoff/pending
+	  --pending $(ROUTE_PENDING) $(if $(ROUTE_PENDING_PREFIX),--key-prefix $(ROUTE_PENDING_PREFIX))
 
 # IR-DROP ESTIMATE
 # The static drop of the final layout from a sign-off power report, in
@@ -186,7 +194,9 @@ picture-final: $(FLOW)/final/$(TOP).odb
 VIEWS := build/views
 VIEWS_FLOW := $(FLOW)
 VIEWS_DB := $(VIEWS_FLOW)/final/$(TOP).odb
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pins.csv .v .spef .gds _chains.txt)
+SDC_CAPTURE ?=
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pins.csv .v .spef .gds _chains.txt) \
+  $(if $(SDC_CAPTURE),$(VIEWS)/$(TOP)_capture.sdc)
 
 define run_view
 	@mkdir -p $(VIEWS)/log $(@D)
@@ -230,6 +240,9 @@ $(VIEWS)/$(TOP)_func.sdc: $(SDC) flow/views_sdc.tcl
 $(VIEWS)/$(TOP)_shift.sdc: $(SDC_SHIFT) flow/views_sdc.tcl
 	$(call run_view, tclsh flow/views_sdc.tcl $< $@)
 
+$(VIEWS)/$(TOP)_capture.sdc: $(SDC_CAPTURE) flow/views_sdc.tcl
+	$(call run_view, tclsh flow/views_sdc.tcl $< $@)
+
 $(VIEWS)/$(TOP).v: $(VIEWS_DB)
 	cp $(VIEWS_FLOW)/final/$(TOP).v $@
 
@@ -267,12 +280,18 @@ $(VIEWS)/compare.txt: $(foreach corner,ss ff,$(VIEWS_CHECK)/model_$(corner).csv 
 	python3 flow/views_compare.py --check $(VIEWS_CHECK) --out $@
 
 # SIGN-OFF
-# The whole sign-off of a release on the final layout, its GDS and the views,
-# then the project's own checks.
-signoff: gds views
+# The 1.333 GHz grade's whole sign-off and its own checks, then releases 1.0
+# and 1.1 rebuilt and held to what was released. The released designs' whole
+# sign-offs run again under signoff-1.0 and signoff-1.1.
+.PHONY: signoff-1.0 signoff-1.1 releases-check
+
+signoff:
+	$(MAKE) g1333-signoff
+	$(MAKE) releases-check
+
+signoff-1.0: gds views
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS)
-	$(MAKE) targets scan-shift equiv bench-xstate views-check
-	$(MAKE) r11-signoff
+	$(MAKE) targets targets-bad scan-shift equiv bench-xstate views-check
 
 # RELEASE 1.1
 # A metal-only change on the released layout. Its RTL and test changes are
@@ -391,6 +410,114 @@ r11-signoff: r11-layout r11-gds r11-views
 	signoff run signoff/beam_decoder_1_1.toml --release -j $(SIGNOFF_THREADS)
 	$(MAKE) r11-checks r11-views-check
 
+signoff-1.1: r11-signoff
+	signoff run signoff/beam_decoder_1_1.toml --only mutants,coverage --out build/signoff/mutants-1.1 \
+	  -j $(SIGNOFF_THREADS)
+	signoff run signoff/beam_decoder_1_1.toml --only frozen --out build/signoff/frozen-1.1 -j 4
+	$(MAKE) r11-base-bad
+	$(MAKE) r11-bench-netlist NETLIST=$(R11_FLOW)/final/$(TOP).v
+
+# RELEASES AS RELEASED
+# Release 1.0's final components must keep the released digest, and release
+# 1.1's final layout, netlist and views must equal the released ones byte for
+# byte (eco/release_1_1.sha256, views/1.1). Release 1.0's views must equal
+# views/.
+RELEASED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_pins.csv
+
+releases-check: r11-layout r11-views views
+	python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
+	for view in $(RELEASED_VIEWS); do cmp views/$$view $(VIEWS)/$$view || exit 1; done
+	sha256sum -c eco/release_1_1.sha256
+	for view in $(RELEASED_VIEWS); do cmp views/1.1/$$view $(R11)/views/$$view || exit 1; done
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh
+
+# THE 1.333 GHZ GRADE
+# Release 1.1's function laid out anew for a 750 ps core clock. Its sources are
+# release 1.1's patched sources with the grade's own patches on top.
+G1333 := build/g1333
+G1333_SRC := $(G1333)/src
+G1333_FLOW := $(G1333)/flow
+G1333_PATCHES := eco/rtl.patch eco/tests.patch grade/1333/design.patch $(sort $(wildcard grade/1333/rtl*.patch))
+
+.PHONY: g1333-src
+
+g1333-src: $(G1333_SRC)/design.json
+
+$(G1333_SRC)/design.json: $(G1333_PATCHES) $(R11_BASE)
+	rm -rf $(G1333_SRC)
+	mkdir -p $(G1333_SRC)
+	cp -r rtl tb tests model design.json $(G1333_SRC)/
+	for patch in $(G1333_PATCHES); do patch -s -d $(G1333_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+
+.PHONY: g1333-bench g1333-bench-xstate g1333-unit g1333-cases-current
+
+g1333-bench g1333-bench-xstate g1333-unit g1333-cases-current: g1333-%: $(G1333_SRC)/design.json
+	$(G1333_FLOW_MAKE) $*
+
+# LAYOUT OF THE GRADE
+# The stages of release 1.0 in a folder of their own, on the grade's sources,
+# constraints and settings. The router's and timer's results are checked
+# against the grade's own keys in tb/pending.
+G1333_SDC := constraints/beam_decoder_1333.sdc
+G1333_SETTINGS := flow/settings_1333.tcl
+G1333_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G1333_SRC)/design.json"))["files"]))' 2>/dev/null)
+G1333_FLOW_MAKE = $(MAKE) --no-print-directory FLOW=$(G1333_FLOW) RTL="$(G1333_RTL)" SDC=$(G1333_SDC) \
+  SDC_CAPTURE=constraints/beam_decoder_capture.sdc FLOW_SETTINGS=$(G1333_SETTINGS) \
+  PLACE_AFTER=$(G1333_FLOW)/floorplan/abstract.diff ROUTE_PENDING=tb/pending ROUTE_PENDING_PREFIX=beam_decoder_1333_ \
+  SIGNOFF_CONFIG=signoff/beam_decoder_1333.toml DESIGN_JSON=$(G1333_SRC)/design.json CHECK_FLOW=$(G1333_FLOW) \
+  CHECKS=$(G1333)/checks VIEWS_FLOW=$(G1333_FLOW) VIEWS=$(G1333)/views BENCH_DIR=$(G1333)/bench BENCH_PERIOD_NS=0.75 \
+  TARGETS_OPTIONS="$(G1333_TARGETS_OPTIONS)"
+
+# The grade's checks are release 1.0's, with the synchroniser placement rule of
+# its own targets.
+G1333_TARGETS_OPTIONS := --synchroniser-distance 2
+
+G1333_TARGETS := synth floorplan place chains cts route eco finish gds check-route early picture picture-final \
+  views views-check targets targets-bad scan-shift equiv
+
+.PHONY: $(addprefix g1333-,$(G1333_TARGETS))
+
+$(addprefix g1333-,$(G1333_TARGETS)): g1333-%: $(G1333_SRC)/design.json
+	$(G1333_FLOW_MAKE) $*
+
+# STARTING TABLE
+# Release 1.1's final layout timed with the grade's constraints at SS, with the
+# parasitics that release 1.1's own timing extracted: the failing endpoints by
+# path class, as runs/grade_1333_start.rst records them.
+.PHONY: g1333-start-table
+g1333-start-table: $(R11_FLOW)/timing/slack.rpt
+	@mkdir -p $(G1333)/start
+	FLOW_CORNER=ss FLOW_IN_DEF=$(R11_FLOW)/final/$(TOP).def FLOW_SPEF=$(R11_FLOW)/timing/after/metal_eco.spef \
+	  FLOW_SDC=$(G1333_SDC) FLOW_OUT=$(G1333)/start/func_ss.paths THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/grade_start_table.tcl > $(G1333)/start/func_ss.log 2>&1 || { tail -20 $(G1333)/start/func_ss.log; exit 1; }
+	python3 flow/grade_start_table.py $(G1333)/start/func_ss.paths --worst 2
+
+# ABSTRACT BEFORE PLACEMENT
+# The outline, pins and straps are fixed once the power grid stands, so the
+# grade's abstract is written from its floorplan and must equal release 1.0's
+# before placement starts.
+$(G1333_FLOW)/floorplan/abstract.diff: $(G1333_FLOW)/floorplan/scan.odb flow/views_lef.tcl views/$(TOP).lef
+	VIEWS_IN=$< VIEWS_OUT=$(@D)/abstract.lef THREADS=$(THREADS) $(RUN_LAYOUT) flow/views_lef.tcl \
+	  > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
+	diff views/$(TOP).lef $(@D)/abstract.lef > $@.part || { head -20 $@.part; exit 1; }
+	mv $@.part $@
+
+.PHONY: g1333-abstract
+g1333-abstract: $(G1333_SRC)/design.json
+	$(G1333_FLOW_MAKE) $(G1333_FLOW)/floorplan/abstract.diff
+
+# SIGN-OFF OF THE GRADE
+# While the grade has a row in tb/pending it cannot pass --release, so its run
+# is then a whole run without it, whose verdict is SIGNOFF OPEN.
+G1333_RELEASE = $(if $(shell grep -s '^beam_decoder_1333' tb/pending),,--release)
+
+.PHONY: g1333-signoff g1333-checks
+g1333-signoff: $(G1333_SRC)/design.json
+	$(G1333_FLOW_MAKE) gds views
+	signoff run signoff/beam_decoder_1333.toml $(G1333_RELEASE) -j $(SIGNOFF_THREADS)
+	$(MAKE) g1333-checks
+
+g1333-checks: g1333-targets g1333-targets-bad g1333-scan-shift g1333-equiv g1333-bench-xstate g1333-views-check
