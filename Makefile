@@ -446,7 +446,9 @@ G1333_PATCHES := eco/rtl.patch eco/tests.patch grade/1333/design.patch $(sort $(
 
 g1333-src: $(G1333_SRC)/design.json
 
-$(G1333_SRC)/design.json: $(G1333_PATCHES) $(R11_BASE)
+# Release 1.1's bench reads its cases from release 1.1's copy of the sources,
+# so that copy is made first.
+$(G1333_SRC)/design.json: $(G1333_PATCHES) $(R11_BASE) $(R11_SRC)/design.json
 	rm -rf $(G1333_SRC)
 	mkdir -p $(G1333_SRC)
 	cp -r rtl tb tests model design.json $(G1333_SRC)/

@@ -343,6 +343,12 @@ Clocks, resets and modes
 * In ``shift`` mode ``scan_en`` is 1 and both clocks carry the 100 MHz shift
   clock. The scan outputs are tied low in the RTL and driven once the flow
   stitches the 16 chains.
+* In ``capture`` mode ``scan_en`` is 0 and ``scan_mode`` stays 1. One pulse of
+  the tester clock reaches both clock ports together, so the block takes one
+  functional step from the state that shift loaded, with every clock gate
+  opening on its own enable. The paths between the two clock trees are then
+  synchronous and are timed with hold. The SRAM macros stay idle, so the flops
+  that load their read data capture an unknown value.
 
 Reset behaviour is given port by port in ``doc/interface.rst``.
 
@@ -411,3 +417,27 @@ patch in ``eco/`` (``rtl.patch``, ``tests.patch`` and ``design.patch``), and
 ``make r11-src`` applies them to a copy of the sources in ``build/r11/src/``.
 The exact timing of a flag, as a host sees it, is given in
 ``doc/interface.rst``.
+
+1.333 GHz grade
+---------------
+
+The chip's faster part runs the data spine at one eighth of the
+LPDDR5X-10667 rate, 1.333 GHz, and the grade is this block laid out anew for
+a ``clk_core`` period of 750 ps. Its function, registers and ports are those
+of release 1.1, the revision field ``0x11`` included, since software sees no
+change. At 160 cycles a step it decodes 8.33 million steps a second. The
+register clock, the port budgets in picoseconds, the outline, the pins and
+their order, and the M8 and M9 straps are release 1.0's, since the spine's
+flops and wires and the abutting router are the same.
+
+One change of the RTL is made for the grade. Each drop flag gets a clock gate
+of its own, enabled by the synchronised reset or by a drop of that slot's
+step, and takes the inverted reset at each edge of that gate. The flags then
+no longer keep their own output through an OR term, and the grade's
+held-register check runs with release 1.0's list. What the host sees is
+unchanged: a flag is set at the edge that ends the cycle in which its slot's
+discarded first beat is taken, and cleared only by core reset.
+
+The grade's sources are release 1.1's patched sources with the patches in
+``grade/1333/`` on top, which ``make g1333-src`` applies in
+``build/g1333/src/``. Releases 1.0 and 1.1 keep rebuilding as released.
