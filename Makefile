@@ -181,12 +181,13 @@ picture: $(FLOW)/place/place.odb
 	  > $(FLOW)/picture/log 2>&1
 
 # The README's pictures are these, scaled to 600 pixels wide by ImageMagick.
+PICTURE_NAME ?= final
 picture-final: $(FLOW)/final/$(TOP).odb
 	mkdir -p $(FLOW)/picture
 	PICTURE_DEF=$(FLOW)/final/$(TOP).def PICTURE_PNG=$(abspath $(FLOW)/picture/final) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/picture.tcl \
 	  > $(FLOW)/picture/final.log 2>&1
-	convert $(FLOW)/picture/final.units.png -resize 600x -colors 64 PNG8:doc/images/final.png
+	convert $(FLOW)/picture/final.units.png -resize 600x -colors 64 PNG8:doc/images/$(PICTURE_NAME).png
 
 # HAND-OFF VIEWS
 # Integration views of the final layout. The small text views are committed in
@@ -448,11 +449,16 @@ g1333-src: $(G1333_SRC)/design.json
 
 # Release 1.1's bench reads its cases from release 1.1's copy of the sources,
 # so that copy is made first.
+# The copy is patched in a folder of its own and then moved into place, so
+# that a failed patch leaves no half-patched sources.
 $(G1333_SRC)/design.json: $(G1333_PATCHES) $(R11_BASE) $(R11_SRC)/design.json
+	rm -rf $(G1333_SRC).new
+	mkdir -p $(G1333_SRC).new
+	cp -r rtl tb tests model design.json $(G1333_SRC).new/
+	for patch in $(G1333_PATCHES); do \
+	  patch -s -f -d $(G1333_SRC).new -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	rm -rf $(G1333_SRC)
-	mkdir -p $(G1333_SRC)
-	cp -r rtl tb tests model design.json $(G1333_SRC)/
-	for patch in $(G1333_PATCHES); do patch -s -d $(G1333_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	mv $(G1333_SRC).new $(G1333_SRC)
 
 .PHONY: g1333-bench g1333-bench-xstate g1333-unit g1333-cases-current
 
@@ -471,7 +477,7 @@ G1333_FLOW_MAKE = $(MAKE) --no-print-directory FLOW=$(G1333_FLOW) RTL="$(G1333_R
   PLACE_AFTER=$(G1333_FLOW)/floorplan/abstract.diff ROUTE_PENDING=tb/pending ROUTE_PENDING_PREFIX=beam_decoder_1333_ \
   SIGNOFF_CONFIG=signoff/beam_decoder_1333.toml DESIGN_JSON=$(G1333_SRC)/design.json CHECK_FLOW=$(G1333_FLOW) \
   CHECKS=$(G1333)/checks VIEWS_FLOW=$(G1333_FLOW) VIEWS=$(G1333)/views BENCH_DIR=$(G1333)/bench BENCH_PERIOD_NS=0.75 \
-  TARGETS_OPTIONS="$(G1333_TARGETS_OPTIONS)"
+  TARGETS_OPTIONS="$(G1333_TARGETS_OPTIONS)" PICTURE_NAME=final_1333
 
 # The grade's checks are release 1.0's, with the synchroniser placement rule of
 # its own targets.

@@ -99,7 +99,7 @@ if {![llength $taps]} {
 # buffers and a part for each micron of wire, where the tries start.
 set branch_delay 25.0
 set wire_delay 0.15
-set reach 250.0                           ;# um
+set reach $macro_clock_reach
 
 # Mean early arrival at the registers that drive an SRAM's inputs.
 proc driving_registers {inst} {

@@ -67,3 +67,9 @@ proc hook_cts_repair {} {
 proc hook_route_repair {} {
   keep_list_flops_lvt
 }
+
+# SRAM CLOCK TAPS
+# Nearly every register near the north-east moves macro sits behind a clock
+# gate, so the nearest net of the ungated tree can lie just beyond 250 um of
+# its clock pin.
+set macro_clock_reach 320.0

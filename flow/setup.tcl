@@ -82,6 +82,7 @@ proc save_stage {name} {
 set place_density 0.60
 set repair_setup_options {}
 set cts_hold_margin 5
+set macro_clock_reach 250.0               ;# um from an SRAM clock pin to its tap
 
 proc flow_hook {name} {
   if {[llength [info procs ::hook_$name]]} {
