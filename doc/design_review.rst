@@ -255,3 +255,83 @@ project.
        the new stage's own script.
      - ``make r11-layout`` checks the digest before and after the change;
        ``make r11-base-bad`` fails on a copy with one spare moved
+
+Review of the 1.333 GHz grade plan
+----------------------------------
+
+The plan of a new layout of release 1.1's function at 750 ps, with scan
+capture as a third timed mode, was reviewed in the same way, against the
+released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The insert (``u_sort.out_cand`` to a list entry) is about 37 ps short
+       at 750 ps on release 1.1's layout, and the list's compare and select
+       logic is about 41% of the cells, over the 35% SLVT cap. SLVT on the
+       short select legs and the shadow copy lowers hold at FF, where a hold
+       buffer on a list D pin sits on the insert path.
+     - serious
+     - Synthesis and repair for 750 ps, SLVT where the late paths need it
+       (broadcast buffers, compare and pick cells, sort), the list and
+       shadow flops kept LVT by the grade's settings, hold judged at the
+       clock-tree stage; an RTL copy of the candidate registers for each
+       list quarter allowed as one of three attempts.
+     - starting table ``runs/grade_1333_start.rst``; the grade's layout runs
+       in ``runs/grade_1333_layout.rst``; SLVT share by unit in ``make
+       g1333-targets``
+   * - G2
+     - Release 1.1's drop flags hold through their own OR on the open-step
+       gate, allowed only by spare-cell names. In a synthesised layout those
+       names match nothing and the held-register check fails.
+     - serious
+     - ``grade/1333/rtl.patch`` gives each flag a clock gate of its own,
+       enabled by the synchronised reset or that slot's drop; the grade's
+       held-register check uses release 1.0's allow list.
+     - ``make g1333-targets`` (held registers); bench runs ``drop_flags``
+       and ``core_reset``; ``make g1333-equiv``
+   * - G3
+     - A standing miss of the grade would make ``--release`` fail before the
+       older releases' rebuild checks, and the flow's route check read bare
+       keys from one list, so a row of the grade would waive release 1.0's
+       flow.
+     - serious
+     - While a row of the grade stands, its run is a whole run without
+       ``--release`` and the rest of ``make signoff`` goes on; the grade's
+       route check reads keys with the prefix ``beam_decoder_1333_``.
+     - ``make signoff``; ``flow/check_route.py --key-prefix``
+   * - G4
+     - Each M8 strap ends at its outermost via, whose place depends on the
+       macro below, so moving a column macro changes the abstract and the
+       comparison with release 1.0's fails.
+     - serious
+     - The column macros, the backpointer row and the stays macros keep
+       release 1.0's places; the abstract is written from the floorplan and
+       compared with release 1.0's before placement.
+     - ``build/g1333/flow/floorplan/abstract.diff``, a prerequisite of the
+       grade's placement; ``[[rebuilt]]`` on ``views/1333``
+   * - G5
+     - A rule that synchroniser stages stand together, added to the shared
+       targets, fails releases 1.0 and 1.1, whose core reset synchroniser
+       stages are about 120 um apart.
+     - moderate
+     - The rule applies to the grade's targets only
+       (``--synchroniser-distance``), with failing copies of its own; the
+       released figures are recorded.
+     - ``make g1333-targets`` and ``make g1333-targets-bad``;
+       ``doc/floorplan.rst``
+
+Lesser points taken into the plan: the starting table's classes follow the
+real paths (the beam read and the score read have a flop between them, and
+the sort and ``sc_ready`` are classes of their own); the shift mode of the
+flow already times functional D paths between the two trees, so the capture
+record says what capture adds; the macro powers of the grade's IR estimate
+are scaled to 750 ps in its locked limits, and the integration notes give the
+top its share of the drop.

@@ -228,3 +228,102 @@ NOR2, four AO22, two AOI22 and eleven inverters), which the
 floorplan check then treats as logic (``--used-spares``). The other 386
 gates and all 24 clusters' tie cells are left for later changes
 (``runs/metal_eco_1_1.rst``).
+
+1.333 GHz grade
+---------------
+
+The grade is laid out by the same stages with its own constraints and a
+settings file, ``flow/settings_1333.tcl``, which ``flow/setup.tcl`` reads
+when ``FLOW_SETTINGS`` names it. Release 1.0's values stay the defaults, and
+the grade's steps come in through ``flow_hook`` calls in the stages, so
+release 1.0 rebuilds to its released component digest with the same scripts.
+
+* Macros. All 19 macros keep release 1.0's places. Each M8 strap ends at its
+  outermost via, whose place depends on the macro below, so the columns, the
+  backpointer row and the stays macros cannot move without changing the
+  abstract. The beam register files could move, but the grade met its clock
+  with them where they were, so they stay too. The abstract written from the
+  grade's floorplan equals release 1.0's before placement starts
+  (``build/g1333/flow/floorplan/abstract.diff``).
+* Synchronisers. Each synchroniser's first stage is put beside its second
+  after global placement and again after timing repair, before the
+  legalisation, so that the metastable node has the shortest wire. The
+  second stage stays where placement put it, near its loads. The grade's
+  targets hold the gap between the two cells to 2 um (x gap plus y gap
+  between their boxes; a scan flop is 1.35 um wide and a row 0.27 um high).
+  Releases 1.0 and 1.1 keep their own targets, without this rule.
+* Vt. Synthesis and repair choose SLVT where the late paths need it. The
+  list's and the shadow's flops stay LVT: SLVT there would shorten the list's
+  shift paths and the shadow copy at FF, and a hold buffer on a list D pin
+  would sit on the insert path. The settings swap any that a repair made
+  SLVT back to LVT after each repair.
+* SRAM clocks. Nearly all registers near the north-east moves macro are
+  behind clock gates, so the nearest net of the ungated tree lay just beyond
+  the 250 um that release 1.0 searches. The grade searches 320 um.
+
+.. list-table:: Synchroniser stages, gap between the cells (um)
+   :header-rows: 1
+
+   * - Synchroniser
+     - Releases 1.0 and 1.1
+     - Grade
+   * - ``u_rst_core``
+     - 167.9 (119.0 in x)
+     - 0.00
+   * - ``u_rst_reg``
+     - 1.5
+     - 0.00
+   * - ``u_req_sync``
+     - 0.3
+     - 0.00
+   * - ``u_ack_sync``
+     - 6.6
+     - 0.00
+
+The SLVT share of the grade's final netlist by unit, from ``make
+g1333-targets``, is 28.6% of all 90,040 cells, under the 35% limit. The
+list's compare, pick and select cells carry most of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - SLVT
+     - Share of unit
+     - Share of block
+   * - ``u_list``
+     - 36,383
+     - 13,229
+     - 36.4%
+     - 14.7%
+   * - top level (repair, hold and clock buffers)
+     - 29,328
+     - 11,227
+     - 38.3%
+     - 12.5%
+   * - ``u_shadow``
+     - 10,375
+     - 1
+     - 0.0%
+     - 0.0%
+   * - ``u_expansion``
+     - 4,247
+     - 544
+     - 12.8%
+     - 0.6%
+   * - ``u_traceback``
+     - 3,895
+     - 379
+     - 9.7%
+     - 0.4%
+   * - ``u_sort``
+     - 716
+     - 185
+     - 25.8%
+     - 0.2%
+   * - other units
+     - 5,096
+     - 175
+     - 3.4%
+     - 0.2%

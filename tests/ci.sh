@@ -24,6 +24,15 @@ check() {
   fi
 }
 
+# A job started in the background counts as a check once it has ended.
+finished() {
+  local pid=$1 log=$2
+  wait "$pid"
+  local status=$?
+  cat "$log"
+  return $status
+}
+
 cases_current() {
   local fresh=$PWD/build/ci/cases
   rm -rf "$fresh"
@@ -41,37 +50,45 @@ check unit-benches bash tests/unit/run_all.sh
 check four-state-reset make bench-xstate
 
 # FUNCTION OF RELEASE 1.1
-# The patched copy of the sources, its bench with mutants and coverage, model,
-# cases and unit benches.
+# Frozen too: its bench, model, cases and unit benches, with its mutants and
+# coverage left to make signoff.
 check r11-sources make r11-src
-check signoff-function-1.1 signoff run signoff/beam_decoder_1_1.toml --only lock,design,bench,mutants,coverage \
+check signoff-function-1.1 signoff run signoff/beam_decoder_1_1.toml --only lock,design,bench \
   --out build/signoff/ci-function-1.1 -j 8
 check model-self-test-1.1 python3 build/r11/src/model/beam_model.py --self-test
 check cases-current-1.1 make r11-cases-current
 check unit-benches-1.1 make r11-unit
 check four-state-reset-1.1 make r11-bench-xstate
 
-# LAYOUT THROUGH ROUTING
-check flow-place make place
-check signoff-early make early
-check flow-route make finish
-check route-results make check-route
-check layout-targets make targets
-check layout-targets-fail make targets-bad
-check scan-shift make scan-shift
-check equivalence make equiv
+# Release 1.0's layout is routed again beside the grade's checks below.
+make finish > build/ci/flow-route-job.log 2>&1 &
+flow_job=$!
 
-# METAL-ONLY CHANGE OF RELEASE 1.1
-# On the final database built above: the stage stops unless that base equals
-# the released one, and the sign-off's frozen check compares the base layers.
-check r11-synthesis make r11-synth
-check r11-layout make r11-layout
-check r11-base-layers signoff run signoff/beam_decoder_1_1.toml --only frozen --out build/signoff/ci-frozen-1.1 -j 4
-check r11-base-digest-fail make r11-base-bad
-check r11-layout-targets make r11-targets
-check r11-scan-shift make r11-scan-shift
-check r11-equivalence make r11-equiv
-check r11-drop-flags-netlist make r11-bench-netlist NETLIST=build/r11/flow/final/beam_decoder.v
+# FUNCTION OF THE 1.333 GHZ GRADE
+# Release 1.1's bench on the grade's sources at 750 ps, with mutants and coverage.
+check g1333-sources make g1333-src
+check signoff-function-1333 signoff run signoff/beam_decoder_1333.toml --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci-function-1333 -j 8
+check unit-benches-1333 make g1333-unit
+check four-state-reset-1333 make g1333-bench-xstate
+
+# LAYOUT OF THE GRADE THROUGH ROUTING
+check g1333-flow-place make g1333-place
+check g1333-signoff-early make g1333-early
+check g1333-flow-route make g1333-finish
+check g1333-route-results make g1333-check-route
+check g1333-layout-targets make g1333-targets
+check g1333-layout-targets-fail make g1333-targets-bad
+check g1333-scan-shift make g1333-scan-shift
+check g1333-equivalence make g1333-equiv
+
+# RELEASE 1.0'S LAYOUT
+# The grade shares the flow's scripts, so release 1.0 is routed again and its
+# components must equal the released ones. Its own layout checks are left to
+# make signoff, since an equal digest leaves them nothing new to find.
+check flow-route finished "$flow_job" build/ci/flow-route-job.log
+check route-results make check-route
+check base-digest make r11-base-check
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
