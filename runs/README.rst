@@ -291,3 +291,15 @@ files beside this one.
      - 81,833
      - 12,634 + 28,420
      - ``release.rst``
+   * - t2
+     - working tree
+     - timing of release 1.1's final layout with scan capture as a third
+       mode: capture equals shift, hold between the trees met
+     - +46.0
+     - 0
+     - +10.0
+     - 
+     - 
+     - 81,833
+     - 
+     - ``capture_1_1.rst``
