@@ -477,7 +477,14 @@ G1333_FLOW_MAKE = $(MAKE) --no-print-directory FLOW=$(G1333_FLOW) RTL="$(G1333_R
   PLACE_AFTER=$(G1333_FLOW)/floorplan/abstract.diff ROUTE_PENDING=tb/pending ROUTE_PENDING_PREFIX=beam_decoder_1333_ \
   SIGNOFF_CONFIG=signoff/beam_decoder_1333.toml DESIGN_JSON=$(G1333_SRC)/design.json CHECK_FLOW=$(G1333_FLOW) \
   CHECKS=$(G1333)/checks VIEWS_FLOW=$(G1333_FLOW) VIEWS=$(G1333)/views BENCH_DIR=$(G1333)/bench BENCH_PERIOD_NS=0.75 \
-  TARGETS_OPTIONS="$(G1333_TARGETS_OPTIONS)" PICTURE_NAME=final_1333
+  TARGETS_OPTIONS="$(G1333_TARGETS_OPTIONS)" PICTURE_NAME=final_1333 ECO_HOLD_MARGIN=$(G1333_ECO_HOLD_MARGIN)
+
+# The ECO stage times both corners in one session, where the port budgets take
+# another reference register than in sign-off's one-corner sessions. On the
+# grade's first routed layout its hold at FF read 0.8 ps above sign-off's
+# (reg_wdata[0] into the register port), so the grade repairs to 2 ps above
+# the 10 ps that the top assumes.
+G1333_ECO_HOLD_MARGIN := 12
 
 # The grade's checks are release 1.0's, with the synchroniser placement rule of
 # its own targets.
