@@ -303,3 +303,58 @@ files beside this one.
      - 81,833
      - 
      - ``capture_1_1.rst``
+   * - g0
+     - e56ad3c
+     - release 1.1's final layout timed at 750 ps (starting table): 2,754 failing endpoints, 2,728 of them in the list
+     - -45.0
+     - -28,861
+     - 
+     - 
+     - 
+     - 81,833
+     - 
+     - ``grade_1333_start.rst``
+   * - g1
+     - working tree
+     - grade, release 1.1's sources synthesised at 750 ps through release 1.0's stages unchanged: met after the ECO stage
+     - +21.7
+     - 0
+     - +10.1
+     - 72
+     - 0
+     - 84,006
+     - 
+     - ``grade_1333_layout.rst``
+   * - g2
+     - working tree
+     - grade with its own sources and settings: placement +40.3 ps, then the clock tree stage stopped, no tree net within 250 um of an SRAM clock pin
+     - +40.3 (placement)
+     - 0
+     - 
+     - 173
+     - 
+     - 82,566
+     - 
+     - ``grade_1333_layout.rst``
+   * - g3
+     - b4b649a
+     - grade routed with the SRAM clock search at 320 um; ECO stage to 10 ps of hold
+     - +34.9
+     - 0
+     - +10.2
+     - 164
+     - 0
+     - 90,040
+     - 13,323 + 28,420
+     - ``grade_1333_layout.rst``
+   * - r8
+     - b4b649a
+     - grade's whole sign-off with --record on g3: SIGNOFF FAIL on goals alone, hold at FF +9.4 ps against the 10 ps goal
+     - +35.2
+     - 0
+     - +9.4
+     - 
+     - 0
+     - 90,040
+     - 13,141 + 28,420
+     - ``grade_1333_signoff.rst``

@@ -1,0 +1,44 @@
+1.333 GHz grade: whole sign-off
+===============================
+
+Run r8, layout g3
+-----------------
+
+``signoff run signoff/beam_decoder_1333.toml --record -j 10`` on the layout
+that commit b4b649a builds (run g3) passed 29 checks and failed one, the
+grade's goals::
+
+   PASS  slack        54 of 54 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  goals        3 of 6 items passed
+           fail hold_slack_func_FF_ns: 0.009411 (at least 0.01)
+           fail hold_slack_shift_FF_ns: 0.009411 (at least 0.01)
+           fail hold_slack_capture_FF_ns: 0.009411 (at least 0.01)
+   SIGNOFF FAIL beam_decoder_1333 (not signed off): 29 passed; failed: goals
+
+Every setup and hold check met its bar, so the slack check passed, but the
+grade's own goal of 10 ps of hold at FF in every mode, which the top's view
+of the block assumes, missed by 0.6 ps. The worst path is an input of the
+register port::
+
+   Startpoint: reg_wdata[0] (input port clocked by clk_reg)
+   Endpoint: u_reg_port.req_wdata[0]$_DFF_P_
+   ... input external delay counted from u_reg_port.reg_rdata[21]/CLK (168.4 ps)
+   ... capture clock at u_reg_port.req_wdata[10]/CLK 190.3 ps
+                                        0.0094   slack (MET)
+
+The port budget counts from the register that the constraints take as the
+mean clock arrival. Sign-off chooses it in a session of one corner. The
+flow's ECO stage times SS and FF in one session and read 10.2 ps on these
+paths, so it added nothing there. The grade's ECO stage now repairs hold to
+12 ps (``G1333_ECO_HOLD_MARGIN`` in the Makefile), which covers that gap
+with 1.2 ps to spare. On the routed layout it added 241 delay cells and
+routed 482 nets again, with no router or antenna violation, and read 12.0 ps
+at FF in both modes afterwards. Release 1.0's ECO stage keeps its 10 ps.
+
+The other figures of r8: setup +35.2 ps at SS (func), power 188.2 mW in the
+sustained workload, IR drop 1.21% on ``VDD`` and 1.16% on ``VSS``, DRC clean
+on the default draw, 28 of 30 and 17 of 20 mutants caught with the same five
+survivors as releases 1.0 and 1.1, 100% of lines and branches.
