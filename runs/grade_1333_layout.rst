@@ -102,3 +102,24 @@ clock arrivals of the list's bank gates against the shadow's, which the
 tree of the grade balances differently. No hold buffer sits on a list D pin,
 so none lengthens the insert. The comparison of the two trees' arrivals at
 the list and shadow banks was not made.
+
+Run g4, hold repaired to 12 ps
+------------------------------
+
+The grade's first whole sign-off (run r8, ``grade_1333_signoff.rst``) read
+9.4 ps of hold at FF on an input of the register port, where the ECO stage
+had read 10.2 ps, because the stage times both corners in one session and
+its port budgets count from another reference register. The grade's ECO
+stage now repairs hold to 12 ps. On run g3's routed layout it added 241
+delay cells and routed 482 nets again, with no router or antenna violation.
+
+======================  =========  ==========  ==========
+ECO stage               Setup      Hold FF     Cells
+======================  =========  ==========  ==========
+before                  +34.9 ps   +7.7 ps
+after                   +34.9 ps   +12.0 ps    90,268
+======================  =========  ==========  ==========
+
+The final layout carries 4,844 hold buffers, 228 more than run g3, all of
+them added by this repair. The synchronisers still abut, and SLVT is 28.5%
+of the cells.
