@@ -97,11 +97,15 @@ all D pins                     1,835      901
 
 The growth is in the shadow bank: 702 of its 799 chains start at the
 shadow's own LVT select cells (``OAI22x1``), against 41 in release 1.1. The
-select cells and the flops are LVT in both, so the difference lies in the
-clock arrivals of the list's bank gates against the shadow's, which the
-tree of the grade balances differently. No hold buffer sits on a list D pin,
-so none lengthens the insert. The comparison of the two trees' arrivals at
-the list and shadow banks was not made.
+select cells and the list and shadow flops are LVT in both layouts. The
+clock trees do not explain it either: at FF the mean early arrival at the
+list's flops is 169.4 ps and at the shadow's 167.9 ps in the grade, against
+162.2 and 159.4 ps in release 1.1 (sign-off's FF parasitics, one session
+each, ``flow/bank_arrivals.tcl``). In the grade, the list outputs that feed
+those select cells come more often through repair's buffers, some of them
+SLVT, which setup repair put on the list's compare fanout. That this is the
+cause was not shown. No hold buffer sits on a list D pin, so none lengthens
+the insert.
 
 Run g4, hold repaired to 12 ps
 ------------------------------
