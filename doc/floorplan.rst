@@ -281,7 +281,7 @@ release 1.0 rebuilds to its released component digest with the same scripts.
      - 0.00
 
 The SLVT share of the grade's final netlist by unit, from ``make
-g1333-targets``, is 28.6% of all 90,040 cells, under the 35% limit. The
+g1333-targets``, is 28.5% of all 90,268 cells, under the 35% limit. The
 list's compare, pick and select cells carry most of it.
 
 .. list-table::
@@ -298,10 +298,10 @@ list's compare, pick and select cells carry most of it.
      - 36.4%
      - 14.7%
    * - top level (repair, hold and clock buffers)
-     - 29,328
+     - 29,556
      - 11,227
-     - 38.3%
-     - 12.5%
+     - 38.0%
+     - 12.4%
    * - ``u_shadow``
      - 10,375
      - 1
