@@ -135,3 +135,26 @@ sign-off took 68 minutes at 10 threads. Nothing was open in either.
 The CI run (``.ci/run`` with an empty ``HOME``) on a clean clone of e24f0c6
 ran beside the release run at low priority and passed 27 of 27 checks in
 5,183 s (run c2).
+
+Rebuilds with the grade's scripts
+---------------------------------
+
+The 1.333 GHz grade shares the flow's scripts with release 1.0 through a
+settings file and hook steps (commits 238b729 and b4b649a). After each of
+the two changes of the shared scripts, release 1.0 was routed again with
+``make finish`` in the working folder, and its final components kept the
+released digest::
+
+   base_digest: d71441dcca21c790125c0ea57e422f7118544a425b7a5af5fef6dbe592a31600 over 688389 components of build/flow/final/beam_decoder.def
+   base_digest: equal to the released base
+
+Release 1.1's metal-only stage then ran again on that rebuilt base, and its
+final DEF and netlist equal the released ones byte for byte
+(``eco/release_1_1.sha256``, written from run r7's layout)::
+
+   build/r11/flow/final/beam_decoder.def: OK
+   build/r11/flow/final/beam_decoder.v: OK
+
+This is not a release run: the views of releases 1.0 and 1.1 and their
+whole sign-offs were not rebuilt with the changed scripts, and the grade has
+not had its release run (``make signoff`` from a clean checkout).
