@@ -286,9 +286,9 @@ $(VIEWS)/compare.txt: $(foreach corner,ss ff,$(VIEWS_CHECK)/model_$(corner).csv 
 # sign-offs run again under signoff-1.0 and signoff-1.1.
 .PHONY: signoff-1.0 signoff-1.1 releases-check
 
+# The releases are checked whatever the grade's verdict.
 signoff:
-	$(MAKE) g1333-signoff
-	$(MAKE) releases-check
+	$(MAKE) g1333-signoff; status=$$?; $(MAKE) releases-check || status=1; exit $$status
 
 signoff-1.0: gds views
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS)
