@@ -27,3 +27,18 @@ beam_decoder-1.1,setup_slack_ns,0.046009
 beam_decoder-1.1,synth_cells,66176
 beam_decoder-1.1,timed_endpoints,65593
 beam_decoder-1.1,wire_length_um,1.16149e+06
+beam_decoder_1333,bench_cycles_per_step,160
+beam_decoder_1333,cell_area_um2,13154
+beam_decoder_1333,core_area_um2,61996.9
+beam_decoder_1333,die_area_um2,63099.4
+beam_decoder_1333,excepted_endpoints,370
+beam_decoder_1333,exceptions,12
+beam_decoder_1333,hold_slack_ns,0.011299
+beam_decoder_1333,max_delays_ns,0.75
+beam_decoder_1333,period_ns,0.75
+beam_decoder_1333,power_mw,188.197
+beam_decoder_1333,setup_slack_ns,0.035182
+beam_decoder_1333,steps_per_us,8.33333
+beam_decoder_1333,synth_cells,67137
+beam_decoder_1333,timed_endpoints,98385
+beam_decoder_1333,wire_length_um,1.25825e+06
