@@ -358,3 +358,25 @@ files beside this one.
      - 90,040
      - 13,141 + 28,420
      - ``grade_1333_signoff.rst``
+   * - g4
+     - 43c0b58
+     - grade's ECO stage repairs hold to 12 ps on g3's routed layout: 241 delay cells, 482 nets routed again
+     - +34.9
+     - 0
+     - +12.0
+     - 164
+     - 0
+     - 90,268
+     - 13,336 + 28,420
+     - ``grade_1333_layout.rst``
+   * - r9
+     - e6ffec3
+     - grade's whole sign-off with --record on g4: SIGNOFF PASS, 30 checks
+     - +35.2
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 90,268
+     - 13,154 + 28,420
+     - ``grade_1333_signoff.rst``
