@@ -380,3 +380,14 @@ files beside this one.
      - 90,268
      - 13,154 + 28,420
      - ``grade_1333_signoff.rst``
+   * - d8 to d10
+     - deac1a2
+     - grade's final layout (g4): drc check alone with seeds 2, 3 and 4, each clean; 271 of 651 windows judged with r9's draw
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 90,268
+     - 
+     - ``drc_draws.rst``

@@ -218,3 +218,49 @@ registers (column 9 row 18 with 14 nets, column 13 row 18 with 12, columns 1
 and 2 of row 10 with 15 and 12) were each judged by at least one draw. The
 router reported no violation on the rerouted nets, and the sign-off's
 routing check passed on the whole layout.
+
+1.333 GHz grade
+---------------
+
+The grade is a new layout on the same die. We ran the drc check alone on its
+final layout (run g4) with the same three further seeds (runs d8 to d10),
+each into its own folder, beside the record run r9, whose draw is the
+default seed:
+
+::
+
+   signoff run signoff/beam_decoder_1333.toml --only drc --seed N --out build/signoff/drc1333_seedN -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+     - Time
+   * - whole sign-off r9 (default seed)
+     - 131
+     - pass, 0 violations of 258 rules
+     - 70,589 in 15 rules
+     - ended 76 min into the whole run
+   * - seed 2
+     - 130
+     - pass, 0 violations
+     - 72,873 in 15 rules
+     - 110 min at 2 cores
+   * - seed 3
+     - 129
+     - pass, 0 violations
+     - 70,907 in 15 rules
+     - 113 min at 2 cores
+   * - seed 4
+     - 129
+     - pass, 0 violations
+     - 70,064 in 15 rules
+     - 110 min at 2 cores
+
+``runs/drc_windows.py`` over the four draws finds 271 of the die's 651
+windows judged together, with the same map as release 1.0's draws, since a
+seed draws the same windows on the same die. The other 380 windows were not
+judged on the grade's layout.
