@@ -381,7 +381,7 @@ files beside this one.
      - 13,154 + 28,420
      - ``grade_1333_signoff.rst``
    * - d8 to d10
-     - deac1a2
+     - 43c0b58
      - grade's final layout (g4): drc check alone with seeds 2, 3 and 4, each clean; 271 of 651 windows judged with r9's draw
      - 
      - 
