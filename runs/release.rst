@@ -155,6 +155,12 @@ final DEF and netlist equal the released ones byte for byte
    build/r11/flow/final/beam_decoder.def: OK
    build/r11/flow/final/beam_decoder.v: OK
 
-This is not a release run: the views of releases 1.0 and 1.1 and their
-whole sign-offs were not rebuilt with the changed scripts, and the grade has
-not had its release run (``make signoff`` from a clean checkout).
+``make releases-check`` then rebuilt the views of both releases from these
+layouts (at commit 43cd23a's scripts) and compared them with the committed
+ones: release 1.0's abstract, both timing models, both SDC files and the pin
+order equal ``views/`` byte for byte, and release 1.1's equal
+``views/1.1/``, after the digest and byte checks above passed again.
+
+This is not a release run: the whole sign-offs of releases 1.0 and 1.1 were
+not run again with the changed scripts, and the grade has not had its
+release run (``make signoff`` from a clean checkout).
