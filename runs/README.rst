@@ -391,3 +391,14 @@ files beside this one.
      - 90,268
      - 
      - ``drc_draws.rst``
+   * - c3
+     - deac1a2
+     - CI (.ci/run, empty HOME) on a clean clone: 26 of 26 passed in 3,591 s; the grade's final DEF equal to r9's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
