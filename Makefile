@@ -510,6 +510,55 @@ g1333-start-table: $(R11_FLOW)/timing/slack.rpt
 	  $(RUN_LAYOUT) flow/grade_start_table.tcl > $(G1333)/start/func_ss.log 2>&1 || { tail -20 $(G1333)/start/func_ss.log; exit 1; }
 	python3 flow/grade_start_table.py $(G1333)/start/func_ss.paths --worst 2
 
+# CAPTURE MASKS
+# The flops that an SRAM or register file output reaches through logic alone,
+# which the tester masks in scan capture (doc/integration.rst, "Scan capture").
+.PHONY: g1333-capture-masks
+g1333-capture-masks: $(G1333_FLOW)/final/$(TOP).v $(R11_FLOW)/final/$(TOP).v flow/sram_loaded.tcl
+	@mkdir -p $(G1333)/loaded
+	for layout in g1333 r11; do \
+	  LOADED_NETLIST=build/$$layout/flow/final/$(TOP).v LOADED_OUT=$(G1333)/loaded/$$layout.txt THREADS=$(THREADS) \
+	    $(RUN_LAYOUT) flow/sram_loaded.tcl > $(G1333)/loaded/$$layout.log 2>&1 \
+	    || { tail -20 $(G1333)/loaded/$$layout.log; exit 1; }; \
+	  echo "$$layout:"; cat $(G1333)/loaded/$$layout.txt; done
+
+# HOLD BUFFERS AGAINST RELEASE 1.1
+# Each flop's worst hold path at FF in the units where the grade's hold buffers
+# grew, on both final layouts with their views' parasitics: where the path
+# starts, the cells on it and its clock skew (runs/grade_1333_layout.rst).
+HOLD_UNITS := u_shadow u_loader u_traceback u_list
+
+.PHONY: g1333-hold-table
+g1333-hold-table: $(foreach layout,r11 g1333,$(foreach unit,$(HOLD_UNITS),$(G1333)/hold/$(layout)/$(unit).csv)) \
+    flow/unit_hold.py
+	python3 flow/unit_hold.py --before $(G1333)/hold/r11 --after $(G1333)/hold/g1333 --names 1.1 grade \
+	  --units $(HOLD_UNITS) --rows 3
+
+# Early and late clock arrivals at FF at the flops of the hold paths that grew.
+HOLD_GROUPS := port_beat u_loader.port_beat* skid u_loader.g_skid* list u_list.* shadow u_shadow.*
+
+.PHONY: g1333-hold-arrivals
+g1333-hold-arrivals: $(R11_FLOW)/final/$(TOP).def $(G1333_FLOW)/final/$(TOP).def flow/bank_arrivals.tcl
+	@mkdir -p $(G1333)/hold
+	ARRIVALS_GROUPS="$(HOLD_GROUPS)" ARRIVALS_DEF=$(R11_FLOW)/final/$(TOP).def ARRIVALS_SPEF=$(R11)/views/$(TOP).spef \
+	  ARRIVALS_SDC=$(SDC) THREADS=$(THREADS) $(RUN_LAYOUT) flow/bank_arrivals.tcl > $(G1333)/hold/arrivals_r11.log 2>&1 \
+	  || { tail -20 $(G1333)/hold/arrivals_r11.log; exit 1; }
+	ARRIVALS_GROUPS="$(HOLD_GROUPS)" ARRIVALS_DEF=$(G1333_FLOW)/final/$(TOP).def \
+	  ARRIVALS_SPEF=$(G1333)/views/$(TOP).spef ARRIVALS_SDC=$(G1333_SDC) THREADS=$(THREADS) $(RUN_LAYOUT) \
+	  flow/bank_arrivals.tcl > $(G1333)/hold/arrivals_g1333.log 2>&1 || { tail -20 $(G1333)/hold/arrivals_g1333.log; exit 1; }
+	@for layout in r11 g1333; do echo "$$layout:"; grep ' flops: ' $(G1333)/hold/arrivals_$$layout.log \
+	  || { echo "no arrivals in $$layout's log"; exit 1; }; done
+
+$(G1333)/hold/r11/%.csv: $(R11_FLOW)/final/$(TOP).def $(R11)/views/$(TOP).spef $(SDC) flow/unit_hold.tcl
+	@mkdir -p $(@D)
+	HOLD_UNIT=$* HOLD_DEF=$< HOLD_SPEF=$(R11)/views/$(TOP).spef HOLD_SDC=$(SDC) HOLD_OUT=$@ THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/unit_hold.tcl > $(@:.csv=.log) 2>&1 || { rm -f $@; tail -20 $(@:.csv=.log); exit 1; }
+
+$(G1333)/hold/g1333/%.csv: $(G1333_FLOW)/final/$(TOP).def $(G1333)/views/$(TOP).spef $(G1333_SDC) flow/unit_hold.tcl
+	@mkdir -p $(@D)
+	HOLD_UNIT=$* HOLD_DEF=$< HOLD_SPEF=$(G1333)/views/$(TOP).spef HOLD_SDC=$(G1333_SDC) HOLD_OUT=$@ THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/unit_hold.tcl > $(@:.csv=.log) 2>&1 || { rm -f $@; tail -20 $(@:.csv=.log); exit 1; }
+
 # ABSTRACT BEFORE PLACEMENT
 # The outline, pins and straps are fixed once the power grid stands, so the
 # grade's abstract is written from its floorplan and must equal release 1.0's

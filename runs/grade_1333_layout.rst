@@ -95,17 +95,70 @@ list D pins                    0          0
 all D pins                     1,835      901
 =============================  =========  ===========
 
-The growth is in the shadow bank: 702 of its 799 chains start at the
-shadow's own LVT select cells (``OAI22x1``), against 41 in release 1.1. The
-select cells and the list and shadow flops are LVT in both layouts. The
-clock trees do not explain it either: at FF the mean early arrival at the
-list's flops is 169.4 ps and at the shadow's 167.9 ps in the grade, against
-162.2 and 159.4 ps in release 1.1 (sign-off's FF parasitics, one session
-each, ``flow/bank_arrivals.tcl``). In the grade, the list outputs that feed
-those select cells come more often through repair's buffers, some of them
-SLVT, which setup repair put on the list's compare fanout. That this is the
-cause was not shown. No hold buffer sits on a list D pin, so none lengthens
-the insert.
+On the final layout (run g4 below, 4,844 hold buffers), most of the growth
+is at flop data pins in two places, with two different causes.
+``make g1333-hold-table`` (``flow/unit_hold.tcl`` and
+``flow/unit_hold.py``) times each flop's worst hold path at FF in the shadow
+bank, the loader, the traceback and the list on both final layouts (the
+grade's, DEF sha256 ``b719f583...``, and release 1.1's, each with its views'
+parasitics)
+and groups the data pins by where the path starts and by the cells on it other
+than hold buffers. Skew is the capturing flop's late clock arrival less the
+arrival at the launching flop's output, Required the hold requirement from
+the same point, Data the path's delay without its hold buffers (ps, means);
+the groups whose buffer counts differ most are shown:
+
+.. code-block:: text
+
+   ===========  ===========  =====================  ======  =====  ========  =======  =====  ========  =====
+   Unit         From         Cells                  Layout  Pins   Buffered  Buffers  Skew   Required  Data
+   ===========  ===========  =====================  ======  =====  ========  =======  =====  ========  =====
+   u_shadow     u_shadow     OAI22x1_L              1.1     76     16        18       -8.6   -9.8      +6.4
+   u_shadow     u_shadow     OAI22x1_L              grade   1,580  671       760      -7.8   -8.5      +6.5
+   u_shadow     u_shadow     INVxp67_L > AO32x1_L   1.1     3,242  124       152      -6.1   -7.8      +18.6
+   u_shadow     u_shadow     INVxp67_L > AO32x1_L   grade   1,745  95        107      -5.5   -5.8      +20.0
+   u_shadow     u_list       OAI22x1_L              1.1     53     25        32       -10.5  -9.1      +5.6
+   u_shadow     u_list       OAI22x1_L              grade   69     39        40       -9.6   -9.1      +6.7
+   u_loader     u_loader     INVxp67_L              1.1     687    271       369      -10.0  -8.5      +9.1
+   u_loader     u_loader     INVxp67_L              grade   688    552       982      -3.0   -0.2      +7.9
+   u_loader     port         HB1xp67_L              1.1     334    334       1,155    +27.0  +42.9     +11.8
+   u_loader     port         HB1xp67_L              grade   335    335       1,359    +26.8  +42.4     +11.8
+   u_loader     u_loader     OA332x1_L > INVxp67_L  1.1     235    4         4        -5.6   -6.1      +20.9
+   u_loader     u_loader     OA332x1_L > INVxp67_L  grade   314    110       135      -4.7   -2.7      +19.6
+   u_traceback  u_traceback  INVxp67_L              1.1     44     3         5        -14.6  -15.4     +8.0
+   u_traceback  u_traceback  INVxp67_L              grade   43     18        18       -8.6   -8.9      +8.2
+   u_traceback  u_traceback  OAI22x1_L              1.1     58     0         0        -10.9  -19.3     +5.7
+   u_traceback  u_traceback  OAI22x1_L              grade   292    4         6        -9.6   -19.0     +5.7
+   u_traceback  u_traceback  INVxp67_L > AO32x1_L   1.1     314    2         2        -6.0   -14.1     +18.5
+   u_traceback  u_traceback  INVxp67_L > AO32x1_L   grade   87     0         0        -5.1   -14.1     +19.2
+   ===========  ===========  =====================  ======  =====  ========  =======  =====  ========  =====
+
+   Hold buffers at these units' data pins: 1.1 1,772, grade 3,462.
+
+- Shadow bank, from its own flops: the grade's synthesis maps 1,580 of the
+  shadow's copy multiplexers as one ``OAI22x1`` on the launching flop's
+  inverted output, where release 1.1's (the 1.2 GHz synthesis) maps 3,242 of
+  them as ``INVxp67`` and ``AO32x1``. The one-cell form has 6.5 ps of data
+  delay against 18.6 to 20.0, with the same clock skew, so 671 of its 1,580
+  pins take a hold buffer (760 buffers, against 18 in release 1.1). Synthesis
+  chooses that form at 750 ps; no Vt or clock tree change is involved.
+- Loader, from ``port_beat`` to the skid buffer entries: the cells are the
+  same (one ``INVxp67``), but the skid's clock comes later than the
+  ``port_beat`` register's. ``make g1333-hold-arrivals`` (``flow/bank_arrivals.tcl``
+  with the views' parasitics) gives, at FF, the skid's late arrival less
+  ``port_beat``'s early arrival as 32.5 ps in the grade (200.3 less 167.8)
+  against 26.5 ps in release 1.1 (186.0 less 159.5). The requirement rises
+  by 8.3 ps and 552 of 688 pins take hold buffers (982, against 369). Why the
+  grade's clock tree puts the skid's gated branches 6 ps later was not traced
+  further.
+- The input ports into the loader need the same requirement in both layouts
+  (42 ps); the grade's repair spends 1,359 buffers on them against 1,155.
+
+Together these units' data pins carry 3,462 hold buffers in the grade
+against 1,772 in release 1.1 (+1,690 of the whole block's +1,774). The list
+and shadow clock arrivals are close in both layouts (early at FF: list 168.4,
+shadow 167.0 ps in the grade; 160.3 and 157.5 in release 1.1). No hold
+buffer sits on a list D pin, so none lengthens the insert.
 
 Run g4, hold repaired to 12 ps
 ------------------------------
