@@ -22,14 +22,17 @@ SHELL := /bin/bash
 
 # STAGE RUNS
 # A stage runs again only when the contents of its inputs or its command differ
-# from its last run, whose hash is kept beside the output. Newer dates alone only
-# bring the output's date forward.
+# from its last run, whose hash is kept beside the output. Dates play no part:
+# every stage rule has the phony prerequisite STAGE, so that make always asks
+# the hash, and an unchanged stage keeps its output and the output's date.
+.PHONY: STAGE
+STAGE:
+
 define run_stage
 	@mkdir -p $(@D)
-	@hash=$$({ sha256sum $^; echo '$(strip $(1))'; } | sha256sum | cut -d' ' -f1); \
+	@hash=$$({ sha256sum $(filter-out STAGE,$^); echo '$(strip $(1))'; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $@ ] && [ "$$hash" = "$$(cat $(@D)/inputs.sha256 2>/dev/null)" ]; then \
 	  echo "$(@D): inputs unchanged"; \
-	  touch $@; \
 	else \
 	  rm -f $(@D)/inputs.sha256; \
 	  echo "$(@D): running"; \
@@ -44,7 +47,7 @@ endef
 # SYNTHESIS
 synth: $(FLOW)/synth/$(TOP).v
 
-$(FLOW)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
+$(FLOW)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_TOP=$(TOP) FLOW_RTL="$(RTL)" FLOW_SDC=$(SDC) \
 	  THREADS=$(THREADS) $(RUN_SYNTHESIS))
 
@@ -57,7 +60,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.t
 
 floorplan: $(FLOW)/floorplan/scan.odb
 
-$(FLOW)/floorplan/scan.odb: $(FLOW)/synth/$(TOP).v $(SDC) $(LAYOUT_SETUP) $(FLOORPLAN_SCRIPTS)
+$(FLOW)/floorplan/scan.odb: $(FLOW)/synth/$(TOP).v $(SDC) $(LAYOUT_SETUP) $(FLOORPLAN_SCRIPTS) STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_NETLIST=$< FLOW_SDC=$(SDC) THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/floorplan.tcl)
 
@@ -67,12 +70,12 @@ place: $(FLOW)/place/report/place.summary
 # A grade names here what must pass before its placement starts.
 PLACE_AFTER ?=
 
-$(FLOW)/place/place.odb: $(FLOW)/floorplan/scan.odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl | $(PLACE_AFTER)
+$(FLOW)/place/place.odb: $(FLOW)/floorplan/scan.odb $(SDC) $(LAYOUT_SETUP) flow/place.tcl STAGE | $(PLACE_AFTER)
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/place.tcl)
 
 # TIMING AND AREA REPORTS
-$(FLOW)/place/report/place.summary: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETUP) flow/report.tcl
+$(FLOW)/place/report/place.summary: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETUP) flow/report.tcl STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_STAGE=place FLOW_SDC=$(SDC) THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/report.tcl)
 	@cat $@
@@ -81,7 +84,7 @@ $(FLOW)/place/report/place.summary: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETU
 chains: $(FLOW)/chains/report/chains.summary
 
 $(FLOW)/chains/chains.odb: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETUP) flow/chains.tcl flow/scan_chains.tcl \
-    flow/scan_trace.tcl flow/spares.tcl
+    flow/scan_trace.tcl flow/spares.tcl STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/chains.tcl)
 
@@ -89,14 +92,14 @@ $(FLOW)/chains/chains.odb: $(FLOW)/place/place.odb $(SDC) $(LAYOUT_SETUP) flow/c
 cts: $(FLOW)/cts/report/cts.summary
 
 $(FLOW)/cts/cts.odb: $(FLOW)/chains/chains.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/cts.tcl \
-    flow/macro_clocks.tcl flow/scan_trace.tcl flow/scan_reorder.tcl
+    flow/macro_clocks.tcl flow/scan_trace.tcl flow/scan_reorder.tcl STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/cts.tcl)
 
 # ROUTING
 route: $(FLOW)/route/report/route.summary
 
-$(FLOW)/route/route.odb: $(FLOW)/cts/cts.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/route.tcl
+$(FLOW)/route/route.odb: $(FLOW)/cts/cts.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/route.tcl STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) \
 	  THREADS=$(ROUTE_THREADS) \
 	  $(RUN_LAYOUT) flow/route.tcl)
@@ -113,7 +116,7 @@ ECO_HOLD_MARGIN := 10
 eco: $(FLOW)/eco/eco.odb
 	@cat $(FLOW)/eco/eco.rpt
 
-$(FLOW)/eco/eco.odb: $(FLOW)/route/route.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/eco.tcl flow/eco_extract.tcl
+$(FLOW)/eco/eco.odb: $(FLOW)/route/route.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/eco.tcl flow/eco_extract.tcl STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) \
 	  THREADS=$(ROUTE_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(RUN_LAYOUT) flow/eco.tcl)
@@ -121,7 +124,7 @@ $(FLOW)/eco/eco.odb: $(FLOW)/route/route.odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP)
 # FILL AND FINAL DATABASE
 finish: $(FLOW)/final/report/final.summary
 
-$(FLOW)/final/$(TOP).odb: $(FLOW)/eco/eco.odb $(LAYOUT_SETUP) flow/finish.tcl flow/scan_trace.tcl
+$(FLOW)/final/$(TOP).odb: $(FLOW)/eco/eco.odb $(LAYOUT_SETUP) flow/finish.tcl flow/scan_trace.tcl STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_IN=$< THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/finish.tcl)
 
@@ -129,13 +132,13 @@ $(FLOW)/final/$(TOP).odb: $(FLOW)/eco/eco.odb $(LAYOUT_SETUP) flow/finish.tcl fl
 # The final DEF is merged with the kit's cell layouts. The SRAMs stay empty.
 gds: $(FLOW)/gds/$(TOP).gds
 
-$(FLOW)/gds/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/stream_gds.py
+$(FLOW)/gds/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/stream_gds.py STAGE
 	$(call run_stage, python3 flow/stream_gds.py --def $(FLOW)/final/$(TOP).def --out $@)
 
 # STAGE REPORTS
 define stage_report
 $(FLOW)/$(1)/report/$(1).summary: $(FLOW)/$(1)/$(2).odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) flow/report.tcl \
-    flow/clock_report.tcl
+    flow/clock_report.tcl STAGE
 	$$(call run_stage, FLOW_OUT=$$(@D) FLOW_IN=$$< FLOW_STAGE=$(1) FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) \
 	  THREADS=$(THREADS) $$(RUN_LAYOUT) flow/report.tcl)
 	@cat $$@
@@ -318,7 +321,7 @@ R11_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R11_
 
 r11-synth: $(R11_FLOW)/synth/$(TOP).v
 
-$(R11_FLOW)/synth/$(TOP).v: $(R11_SRC)/design.json $(SDC) tools/synth.tcl
+$(R11_FLOW)/synth/$(TOP).v: $(R11_SRC)/design.json $(SDC) tools/synth.tcl STAGE
 	$(call run_stage, FLOW_OUT=$(@D) FLOW_TOP=$(TOP) FLOW_RTL="$(R11_RTL)" FLOW_SDC=$(SDC) \
 	  THREADS=$(THREADS) $(RUN_SYNTHESIS))
 
@@ -345,7 +348,7 @@ r11-base-bad: $(R11_FLOW)/final/$(TOP).odb
 	! python3 flow/base_digest.py --def $(R11)/bad/moved_spare.def --expect eco/base.sha256
 
 $(R11_FLOW)/final/$(TOP).odb: $(FLOW)/final/$(TOP).odb eco/base.sha256 flow/base_digest.py $(LAYOUT_SETUP) \
-    flow/metal_eco.tcl flow/eco_release_1_1.tcl flow/scan_trace.tcl
+    flow/metal_eco.tcl flow/eco_release_1_1.tcl flow/scan_trace.tcl STAGE
 	$(call run_stage, python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256 \
 	  && FLOW_OUT=$(@D) FLOW_IN=$< ECO_CHANGE=flow/eco_release_1_1.tcl THREADS=$(ROUTE_THREADS) \
 	  $(RUN_LAYOUT) flow/metal_eco.tcl \
@@ -359,11 +362,11 @@ R11_TIMING = FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) THREADS=4 \
   openroad -no_init -no_splash -threads 4 -exit flow/metal_eco_timing.tcl
 
 $(R11_FLOW)/timing/before/metal_eco_timing.rpt: $(FLOW)/final/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) \
-    flow/metal_eco_timing.tcl
+    flow/metal_eco_timing.tcl STAGE
 	$(call run_stage, FLOW_IN_DEF=$(FLOW)/final/$(TOP).def FLOW_OUT=$(@D) $(R11_TIMING))
 
 $(R11_FLOW)/timing/after/metal_eco_timing.rpt: $(R11_FLOW)/final/$(TOP).odb $(SDC) $(SDC_SHIFT) $(LAYOUT_SETUP) \
-    flow/metal_eco_timing.tcl
+    flow/metal_eco_timing.tcl STAGE
 	$(call run_stage, FLOW_IN_DEF=$(R11_FLOW)/final/$(TOP).def FLOW_OUT=$(@D) $(R11_TIMING))
 
 $(R11_FLOW)/timing/slack.rpt: $(R11_FLOW)/timing/before/metal_eco_timing.rpt \
@@ -378,7 +381,7 @@ $(R11_FLOW)/timing/slack.rpt: $(R11_FLOW)/timing/before/metal_eco_timing.rpt \
 
 r11-gds: $(R11_FLOW)/gds/$(TOP).gds
 
-$(R11_FLOW)/gds/$(TOP).gds: $(R11_FLOW)/final/$(TOP).odb flow/stream_gds.py
+$(R11_FLOW)/gds/$(TOP).gds: $(R11_FLOW)/final/$(TOP).odb flow/stream_gds.py STAGE
 	$(call run_stage, python3 flow/stream_gds.py --def $(R11_FLOW)/final/$(TOP).def --out $@)
 
 R11_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(R11_SRC)/design.json CHECK_FLOW=$(R11_FLOW) \
@@ -578,8 +581,10 @@ g1333-abstract: $(G1333_SRC)/design.json
 # is then a whole run without it, whose verdict is SIGNOFF OPEN.
 G1333_RELEASE = $(if $(shell grep -s '^beam_decoder_1333' tb/pending),,--release)
 
+# The frozen check compares the grade's final layout with release 1.0's, so
+# release 1.0 is laid out first.
 .PHONY: g1333-signoff g1333-checks
-g1333-signoff: $(G1333_SRC)/design.json
+g1333-signoff: $(G1333_SRC)/design.json $(FLOW)/final/$(TOP).odb
 	$(G1333_FLOW_MAKE) gds views
 	signoff run signoff/beam_decoder_1333.toml $(G1333_RELEASE) -j $(SIGNOFF_THREADS)
 	$(MAKE) g1333-checks
