@@ -552,6 +552,22 @@ g1333-hold-arrivals: $(R11_FLOW)/final/$(TOP).def $(G1333_FLOW)/final/$(TOP).def
 	@for layout in r11 g1333; do echo "$$layout:"; grep ' flops: ' $(G1333)/hold/arrivals_$$layout.log \
 	  || { echo "no arrivals in $$layout's log"; exit 1; }; done
 
+# The worst hold path at FF into the loader's first skid entry, with both clock
+# paths cell by cell, on both final layouts.
+HOLD_PIN := u_loader.g_skid[0].entry[0]$$_DFF_P_/D
+
+.PHONY: g1333-hold-clock
+g1333-hold-clock: $(R11_FLOW)/final/$(TOP).def $(G1333_FLOW)/final/$(TOP).def flow/hold_clock_path.tcl
+	@mkdir -p $(G1333)/hold
+	HOLD_PIN='$(HOLD_PIN)' HOLD_DEF=$(R11_FLOW)/final/$(TOP).def HOLD_SPEF=$(R11)/views/$(TOP).spef HOLD_SDC=$(SDC) \
+	  THREADS=$(THREADS) $(RUN_LAYOUT) flow/hold_clock_path.tcl > $(G1333)/hold/clock_r11.log 2>&1 \
+	  || { tail -20 $(G1333)/hold/clock_r11.log; exit 1; }
+	HOLD_PIN='$(HOLD_PIN)' HOLD_DEF=$(G1333_FLOW)/final/$(TOP).def HOLD_SPEF=$(G1333)/views/$(TOP).spef \
+	  HOLD_SDC=$(G1333_SDC) THREADS=$(THREADS) $(RUN_LAYOUT) flow/hold_clock_path.tcl > $(G1333)/hold/clock_g1333.log 2>&1 \
+	  || { tail -20 $(G1333)/hold/clock_g1333.log; exit 1; }
+	@for layout in r11 g1333; do echo "$$layout:"; sed -n '/^Startpoint/,/slack/p' $(G1333)/hold/clock_$$layout.log \
+	  | grep . || { echo "no path in $$layout's log"; exit 1; }; done
+
 $(G1333)/hold/r11/%.csv: $(R11_FLOW)/final/$(TOP).def $(R11)/views/$(TOP).spef $(SDC) flow/unit_hold.tcl
 	@mkdir -p $(@D)
 	HOLD_UNIT=$* HOLD_DEF=$< HOLD_SPEF=$(R11)/views/$(TOP).spef HOLD_SDC=$(SDC) HOLD_OUT=$@ THREADS=$(THREADS) \

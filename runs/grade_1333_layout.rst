@@ -148,9 +148,17 @@ the groups whose buffer counts differ most are shown:
   with the views' parasitics) gives, at FF, the skid's late arrival less
   ``port_beat``'s early arrival as 32.5 ps in the grade (200.3 less 167.8)
   against 26.5 ps in release 1.1 (186.0 less 159.5). The requirement rises
-  by 8.3 ps and 552 of 688 pins take hold buffers (982, against 369). Why the
-  grade's clock tree puts the skid's gated branches 6 ps later was not traced
-  further.
+  by 8.3 ps and 552 of 688 pins take hold buffers (982, against 369).
+  ``make g1333-hold-clock`` (``flow/hold_clock_path.tcl``) writes out both
+  clock paths of one such path, ``port_beat[0]`` to ``g_skid[0].entry[0]``:
+  the two paths share only the root's first two buffers in both layouts, and
+  the tree builder put the skid's clock gate behind five trunk buffers in the
+  grade against four in release 1.1 (its output at 153.3 against 138.6 ps,
+  late at FF). Below the gate both layouts have one buffer and then leaves of
+  ``BUFx10`` (32 flops a leaf in the grade, 26 in release 1.1). The
+  ``port_beat`` flops sit on a long branch of small buffers in both. The
+  grade's tree is the tree builder's own answer to the grade's placement; no
+  setting of the grade asks for it.
 - The input ports into the loader need the same requirement in both layouts
   (42 ps); the grade's repair spends 1,359 buffers on them against 1,155.
 
