@@ -391,6 +391,17 @@ files beside this one.
      - 90,268
      - 
      - ``drc_draws.rst``
+   * - d11, d12
+     - 43c0b58
+     - grade's final layout (g4): drc check alone with seeds 5 and 6, each clean; 305 of 651 windows judged by the six draws
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 90,268
+     - 
+     - ``drc_draws.rst``
    * - c3
      - deac1a2
      - CI (.ci/run, empty HOME) on a clean clone: 26 of 26 passed in 3,591 s; the grade's final DEF equal to r9's byte for byte

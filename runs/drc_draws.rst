@@ -259,8 +259,34 @@ default seed:
      - pass, 0 violations
      - 70,064 in 15 rules
      - 110 min at 2 cores
+   * - seed 5 (run d11)
+     - 130
+     - pass, 0 violations
+     - 70,378 in 15 rules
+     - 91 min at 2 cores
+   * - seed 6 (run d12)
+     - 130
+     - pass, 0 violations
+     - 71,765 in 14 rules
+     - 93 min at 2 cores
 
-``runs/drc_windows.py`` over the four draws finds 271 of the die's 651
+``runs/drc_windows.py`` over the first four draws finds 271 of the die's 651
 windows judged together, with the same map as release 1.0's draws, since a
-seed draws the same windows on the same die. The other 380 windows were not
-judged on the grade's layout.
+seed draws the same windows on the same die. Seeds 5 and 6 (runs d11 and
+d12, on the same final layout, DEF sha256 ``b719f583...``, which the
+grade's release run rebuilt byte for byte) bring the six draws to 305 of
+651::
+
+   $PYTHON_EXE runs/drc_windows.py run=build/signoff/beam_decoder_1333/drc \
+     seed2=build/signoff/drc1333_seed2/drc ... seed6=build/signoff/drc1333_seed6/drc
+   run: 131 windows
+   seed2: 130 windows
+   seed3: 129 windows
+   seed4: 129 windows
+   seed5: 130 windows
+   seed6: 130 windows
+   together: 305 of 651 windows
+
+Each new draw added about 17 windows that no earlier draw had judged; the
+draws keep returning to the standard cell area between the macro columns.
+The other 346 windows were not judged on the grade's layout.
