@@ -413,3 +413,14 @@ files beside this one.
      - 
      - 
      - 
+   * - r10
+     - 33ae7cc
+     - grade's release run: make signoff from a clean clone; SIGNOFF PASS with --release, 31 checks, every r9 figure again; own checks pass; releases 1.0 and 1.1 rebuilt as released; 9,126 s
+     - +35.2
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 90,268
+     - 13,154 + 28,420
+     - ``release.rst``

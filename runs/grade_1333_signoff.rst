@@ -90,3 +90,13 @@ of it leakage    2.8          2.6
 The run took 90 minutes at 10 threads beside three DRC draws and part of a
 CI rehearsal; most of the last half hour went to the constraint audits of
 the three modes at SS.
+
+Release run r10
+---------------
+
+``make signoff`` on a clean clone of commit 33ae7cc rebuilt the same final
+layout byte for byte (DEF sha256 ``b719f583cece7f44...``) and ran the whole
+sign-off with ``--release``: ``SIGNOFF PASS``, 31 checks, with the 17
+recorded figures of run r9 equal again. It took 87 minutes at 8 threads
+beside two DRC draws. The grade's own checks and the releases check passed
+after it (``runs/release.rst``).

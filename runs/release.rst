@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Version 1.0 is commit f15f202, tagged ``v1.0``. From a clean clone of that
+Version 1.0 is commit f15f202 (the repository carries no tags). From a clean clone of that
 commit, with ``build`` a link to an empty folder, ``make signoff`` rebuilt
 the block from RTL to GDS (synthesis, floorplan, placement, chains with the
 spare cells, clock trees, routing, the ECO stage, fill, GDS), built the
@@ -164,3 +164,98 @@ order equal ``views/`` byte for byte, and release 1.1's equal
 This is not a release run: the whole sign-offs of releases 1.0 and 1.1 were
 not run again with the changed scripts, and the grade has not had its
 release run (``make signoff`` from a clean checkout).
+
+The 1.333 GHz grade
+===================
+
+The grade's release is commit 33ae7cc. From a clean clone of that commit
+under the project's folder, with ``build`` a link to an empty folder,
+``make signoff`` ran the grade's release run and then the releases check.
+It exited 0 after 9,126 s (152 minutes) on 2026-12-21, with two DRC draws
+of the grade (runs d11 and d12, 2 threads each) beside it for its first 95
+minutes and the CI run c4 for its last 24 (run r10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Took
+     - Result
+   * - release 1.0 laid out (the frozen check reads its final layout)
+     - 12 min
+     - component digest equal to the released base
+   * - the grade from RTL to GDS and views (synthesis 46 s, placement 99 s,
+       clock trees 385 s, routing 155 s, ECO stage 214 s, GDS 135 s)
+     - 19 min
+     - final DEF sha256 ``b719f583cece7f44...``, equal to run r9's layout;
+       views equal ``views/1333/`` byte for byte
+   * - ``signoff run signoff/beam_decoder_1333.toml --release -j 8``
+     - 87 min
+     - ``SIGNOFF PASS``, 31 checks, every recorded figure of run r9 again
+   * - the grade's own checks (``make g1333-checks``)
+     - 11 min
+     - all pass
+   * - ``make releases-check``: release 1.1 laid out on release 1.0's final
+       layout, both releases' GDS and views
+     - 23 min
+     - release 1.0's digest and views, release 1.1's DEF, netlist and views
+       equal to what was released
+
+::
+
+   signoff run signoff/beam_decoder_1333.toml --release -j 8
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS beam_decoder_1333: 31 passed; not applicable: antenna, levels, faults
+
+The figures are those of run r9: setup +35.2 ps at SS, hold +11.3 ps at FF
+in ``func``, ``shift`` and ``capture``, 188.2 mW, IR drop 1.21%, 90,268
+cells, 8.33 steps a microsecond at 160 cycles a step, mutants 28 of 30 and
+17 of 20 with the same five survivors, coverage 100% of lines and branches.
+The grade's own checks on the same layout::
+
+   make g1333-checks
+   vt: 25740 of 90268 logic cells SLVT (28.5%)
+   synchronisers: u_rst_core rst_n_meta to rst_n_sync, 0.00 um between the cells
+   CHECK PASS
+   held registers: 14282 flip-flops read, 5008 with their own output in their data cone, 4804 held, 4804 listed, 0 unlisted
+   HELD REGISTERS PASS
+   BAD LAYOUTS PASS           (33 copies, each caught)
+   BAD NETLISTS PASS
+   chain 0 .. chain 15: every bit shifted through; scan-shift: final in 138 s
+   equiv: final in 41 s, exit 0
+   xstate four-state: BENCH PASS
+   views-check (compare.txt): input hold and output times within 2.8 ps of the
+     block's own timing; the reset inputs' setup (+289 ps, the bound that a
+     timing model cannot carry) and output slack up to 42.7 ps lower (the
+     clock reconvergence credit) as recorded for the views
+
+The releases check then ran as in the rebuild above::
+
+   base_digest: d71441dcca21c790125c0ea57e422f7118544a425b7a5af5fef6dbe592a31600 over 688389 components of build/flow/final/beam_decoder.def
+   base_digest: equal to the released base
+   build/r11/flow/final/beam_decoder.def: OK
+   build/r11/flow/final/beam_decoder.v: OK
+   (views/ and views/1.1/ compared byte for byte: equal)
+
+Inside the same run, the grade's own checks asked every stage's hash again
+after the sign-off, and each stage answered "inputs unchanged", as make's
+stages now do for an unchanged command. Before this run, release 1.0's ECO
+stage in the working folder was started once with a changed hold margin on
+make's command line: make ran the stage again, where before it had taken
+the newer outputs as current, and with the margin set back the stage ran
+once more and its output equalled the earlier one, so that the final stage
+answered "inputs unchanged" and the component digest still held.
+
+What this run did not do: the whole sign-offs of releases 1.0 and 1.1 did
+not run again (``make signoff-1.0``, ``make signoff-1.1``); their layouts,
+netlists and views were held byte for byte or by digest instead.
