@@ -410,7 +410,8 @@ r11-equiv: $(R11_SRC)/design.json $(R11_FLOW)/synth/$(TOP).v $(R11_FLOW)/final/$
 r11-bench-xstate r11-bench r11-unit r11-cases-current: r11-%: $(R11_SRC)/design.json
 	$(R11_MAKE) $*
 
-r11-signoff: r11-layout r11-gds r11-views
+# The sign-off's size check reads the patched RTL's own synthesis.
+r11-signoff: r11-layout r11-gds r11-views $(R11_FLOW)/synth/$(TOP).v
 	signoff run signoff/beam_decoder_1_1.toml --release -j $(SIGNOFF_THREADS)
 	$(MAKE) r11-checks r11-views-check
 
