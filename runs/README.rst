@@ -424,3 +424,14 @@ files beside this one.
      - 90,268
      - 13,154 + 28,420
      - ``release.rst``
+   * - c4
+     - d633750
+     - CI (.ci/run, empty HOME) on a clean clone, stages asked by content hash and command: 26 of 26 passed in 3,942 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
