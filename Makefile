@@ -530,6 +530,7 @@ g1333-capture-masks: $(G1333_FLOW)/final/$(TOP).v $(R11_FLOW)/final/$(TOP).v flo
 # Each flop's worst hold path at FF in the units where the grade's hold buffers
 # grew, on both final layouts with their views' parasitics: where the path
 # starts, the cells on it and its clock skew (runs/grade_1333_layout.rst).
+# These read both layouts' views, so make releases-check and g1333-views first.
 HOLD_UNITS := u_shadow u_loader u_traceback u_list
 
 .PHONY: g1333-hold-table
