@@ -580,6 +580,47 @@ $(G1333)/hold/g1333/%.csv: $(G1333_FLOW)/final/$(TOP).def $(G1333)/views/$(TOP).
 	HOLD_UNIT=$* HOLD_DEF=$< HOLD_SPEF=$(G1333)/views/$(TOP).spef HOLD_SDC=$(G1333_SDC) HOLD_OUT=$@ THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) flow/unit_hold.tcl > $(@:.csv=.log) 2>&1 || { rm -f $@; tail -20 $(@:.csv=.log); exit 1; }
 
+# PORT BUDGETS IN THE ROUTE STAGE
+# The route stage reads the constraints before any parasitics, so the port
+# budgets' reference register is chosen on a clock tree without wires, at both
+# corners. On each layout's clock tree stage, flow/port_hold_stage.tcl times
+# the score ports' hold into the loader at FF with the register chosen so and
+# as sign-off chooses it, and flow/route_repair_trial.tcl repeats the route
+# stage's repair with the register chosen so and on the estimated tree, and
+# counts the hold buffers behind the score ports (runs/grade_1333_layout.rst).
+# These read both layouts' clock tree stages: make releases-check and
+# g1333-finish first.
+PORT_HOLD := $(G1333)/port_hold
+PORT_HOLD_ODB_r11 := $(FLOW)/cts/cts.odb
+PORT_HOLD_SDC_r11 := $(SDC)
+PORT_HOLD_SETTINGS_r11 :=
+PORT_HOLD_ODB_g1333 := $(G1333_FLOW)/cts/cts.odb
+PORT_HOLD_SDC_g1333 := $(G1333_SDC)
+PORT_HOLD_SETTINGS_g1333 := $(G1333_SETTINGS)
+
+.PHONY: g1333-port-hold
+g1333-port-hold: $(foreach layout,r11 g1333,$(foreach order,flow signoff,$(PORT_HOLD)/$(layout)_probe_$(order).csv) \
+    $(foreach budgets,flow estimate,$(PORT_HOLD)/$(layout)_trial_$(budgets).txt)) flow/port_hold.py
+	python3 flow/port_hold.py $(PORT_HOLD) r11 g1333
+
+define port_hold_rules
+$(PORT_HOLD)/$(1)_probe_%.csv: $(PORT_HOLD_ODB_$(1)) $(PORT_HOLD_SDC_$(1)) flow/port_hold_stage.tcl $(LAYOUT_SETUP)
+	@mkdir -p $$(@D)
+	FLOW_SETTINGS=$(PORT_HOLD_SETTINGS_$(1)) PORT_HOLD_ORDER=$$* PORT_HOLD_IN=$(PORT_HOLD_ODB_$(1)) \
+	  PORT_HOLD_SDC=$(PORT_HOLD_SDC_$(1)) PORT_HOLD_OUT=$$@.part THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/port_hold_stage.tcl > $$(@:.csv=.log) 2>&1 || { tail -20 $$(@:.csv=.log); exit 1; }
+	mv $$@.part $$@
+
+$(PORT_HOLD)/$(1)_trial_%.txt: $(PORT_HOLD_ODB_$(1)) $(PORT_HOLD_SDC_$(1)) $(SDC_SHIFT) flow/route_repair_trial.tcl \
+    $(LAYOUT_SETUP) $(PORT_HOLD_SETTINGS_$(1))
+	@mkdir -p $$(@D)
+	FLOW_SETTINGS=$(PORT_HOLD_SETTINGS_$(1)) FLOW_IN=$(PORT_HOLD_ODB_$(1)) FLOW_SDC=$(PORT_HOLD_SDC_$(1)) \
+	  FLOW_SHIFT_SDC=$(SDC_SHIFT) FLOW_OUT=$$(@D) ROUTE_TRIAL_BUDGETS=$$* ROUTE_TRIAL_OUT=$$@.part THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) flow/route_repair_trial.tcl > $$(@:.txt=.log) 2>&1 || { tail -20 $$(@:.txt=.log); exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach layout,r11 g1333,$(eval $(call port_hold_rules,$(layout))))
+
 # ABSTRACT BEFORE PLACEMENT
 # The outline, pins and straps are fixed once the power grid stands, so the
 # grade's abstract is written from its floorplan and must equal release 1.0's
