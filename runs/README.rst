@@ -435,3 +435,36 @@ files beside this one.
      - 
      - 
      - 
+   * - c5
+     - 10dbdb4
+     - CI (.ci/run, empty HOME) on a clean clone on a replaced machine: 26 of 26 passed in 3,789 s; the grade's final DEF equal to r9's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r12
+     - 10dbdb4
+     - release 1.1's whole sign-off again (make signoff-1.1, --release, 10 threads) from an empty build folder: SIGNOFF PASS, 31 checks, every r7 figure again; own checks pass; 4,360 s
+     - +46.0
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 
+     - 
+     - ``release.rst``
+   * - h1
+     - 189bde1
+     - route stage's repair repeated on both layouts' clock tree stages with the port budgets' reference register chosen before and after the wire estimate (make g1333-port-hold): grade 1,380 hold buffers behind the score ports and 4,603 in all, 957 and 4,214 with the later choice; release 1.0 1,177 and 3,052, 1,186 and 3,062
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``grade_1333_layout.rst``

@@ -160,13 +160,81 @@ the groups whose buffer counts differ most are shown:
   grade's tree is the tree builder's own answer to the grade's placement; no
   setting of the grade asks for it.
 - The input ports into the loader need the same requirement in both layouts
-  (42 ps); the grade's repair spends 1,359 buffers on them against 1,155.
+  (42 ps) at sign-off, yet the grade's repair spends 1,359 buffers on them
+  against 1,155, and leaves them 41.1 ps of hold on average against 27.3:
+  the route stage saw less hold on them than sign-off does. The cause is the
+  register from which the port budgets count ("Hold buffers on the score
+  ports" below).
 
 Together these units' data pins carry 3,462 hold buffers in the grade
 against 1,772 in release 1.1 (+1,690 of the whole block's +1,774). The list
 and shadow clock arrivals are close in both layouts (early at FF: list 168.4,
 shadow 167.0 ps in the grade; 160.3 and 157.5 in release 1.1). No hold
 buffer sits on a list D pin, so none lengthens the insert.
+
+Hold buffers on the score ports
+-------------------------------
+
+The score stream's input budgets count from the clock at the register
+nearest the mean clock arrival, which the constraints choose when they are
+read. The route stage reads them right after loading the clock tree stage's
+database, before any parasitics and with both corners loaded, so its
+register is chosen on a tree without wires; sign-off chooses it on the
+extracted tree, one corner at a time. At 750 ps, both corners loaded, the
+hold repair ahead of detailed routing also covers the shift mode, as in the
+stage.
+
+``make g1333-port-hold`` (run h1, commit 189bde1) reads each layout's clock
+tree stage (release 1.1's is release 1.0's), routes it globally and
+estimates its wires as the route stage does, and then:
+
+- ``flow/port_hold_stage.tcl`` times the hold at FF of every path from a
+  score input into the loader, with the register chosen as the route stage
+  chooses it (``flow``) and as sign-off chooses it, after the estimate with
+  the FF corner alone (``signoff``);
+- ``flow/route_repair_trial.tcl`` repeats the route stage's repair (design
+  repair, setup, hold to 10 ps, the grade's hook), with the register chosen
+  as the stage chooses it (``flow``) or chosen again after the estimate
+  (``estimate``), and counts the hold buffers in the score ports' fanout and
+  in the whole block.
+
+.. code-block:: text
+
+   Hold at FF, score ports into the loader, after the clock tree stage and global routing (ps)
+   layout   chosen as reference register clock pin                       early  pins    min   mean   <10
+   r11      flow      u_shadow.g_links[25].held[0]$_DFF_P_/CLK           180.9   342    6.3   11.1   105
+   r11      signoff   u_list.g_bank[31].payload_q[86]$_DFF_P_/CLK        180.3   342    1.6    9.2   217
+   g1333    flow      u_shadow.g_beam[34].held[10]$_DFF_P_/CLK           180.8   342    2.9    9.9   180
+   g1333    signoff   u_shadow.g_beam[46].held[32]$_DFF_P_/CLK           189.7   342    5.8   15.8     9
+
+   Route stage's repair on global routes, hold buffers
+   layout   chosen    reference register clock pin                      ports    all
+   r11      flow      u_shadow.g_links[25].held[0]$_DFF_P_/CLK           1177   3052
+   r11      estimate  u_list.g_bank[16].payload_q[35]$_DFF_P_/CLK        1186   3062
+   g1333    flow      u_shadow.g_beam[34].held[10]$_DFF_P_/CLK           1380   4603
+   g1333    estimate  u_shadow.g_beam[53].held[12]$_DFF_P_/CLK            957   4214
+
+The ``flow`` trials give the route stage's own counts exactly (release
+1.0's routed database holds 1,177 hold buffers behind the score ports and
+3,052 in all; the grade's 1,380 and 4,603), so the trial is the stage's
+repair. In release 1.0's layout the register that the stage chooses without
+wires sits 0.6 ps from sign-off's choice at FF, and choosing it after the
+estimate changes the repair by 9 buffers. In the grade the stage's register,
+once wires are estimated, is clocked 8.9 ps earlier at FF than sign-off's,
+so the score ports read 5.9 ps less hold on average and 180 of their 342
+paths fall under the 10 ps margin against 9. Chosen after the estimate, the
+grade's repair would put 957 hold buffers behind the score ports instead of
+1,380 (fewer than release 1.0's 1,177) and 4,214 in the whole block instead
+of 4,603. That is the cause of the score ports' growth, and of 389 hold
+buffers in all.
+
+The grade's layout was not changed for it: it is signed off as it stands
+(runs r9 and r10) and meets setup with them (+35.2 ps at SS), and release
+1.0's route stage must stay as it is to keep its digest. The remedy for a later layout of the grade is a hook of its
+own settings, after the estimate in the route stage, that reads the
+constraints again. The ECO stage's 12 ps hold margin (run g4 below) has a
+like cause at the register port's inputs: there the register is chosen with
+both corners loaded, where sign-off loads one.
 
 Run g4, hold repaired to 12 ps
 ------------------------------

@@ -137,7 +137,7 @@ ran beside the release run at low priority and passed 27 of 27 checks in
 5,183 s (run c2).
 
 Rebuilds with the grade's scripts
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1.333 GHz grade shares the flow's scripts with release 1.0 through a
 settings file and hook steps (commits 238b729 and b4b649a). After each of
@@ -258,4 +258,60 @@ answered "inputs unchanged" and the component digest still held.
 
 What this run did not do: the whole sign-offs of releases 1.0 and 1.1 did
 not run again (``make signoff-1.0``, ``make signoff-1.1``); their layouts,
-netlists and views were held byte for byte or by digest instead.
+netlists and views were held byte for byte or by digest instead. They ran
+later, below.
+
+The released sign-offs again
+============================
+
+On a replaced machine, in a clone of commit 10dbdb4 with ``build`` a link
+to an empty folder, ``make gds views r11-layout r11-gds r11-views`` and the
+patched RTL's synthesis laid out both releases again (36 minutes at 4
+threads, beside the CI run c5); each stage ran once, from an empty folder.
+Checked after the runs below, release 1.0's final layout gives the released
+component digest (``flow/base_digest.py --expect eco/base.sha256``) and
+release 1.1's final DEF and netlist the digests in
+``eco/release_1_1.sha256`` (``sha256sum -c``). Then each release's whole sign-off ran with ``--release`` under its
+own target, one after the other, at 10 threads.
+
+Release 1.1 (run r12), ``make signoff-1.1 SIGNOFF_THREADS=10``, exit 0 after
+4,360 s::
+
+   signoff run signoff/beam_decoder_1_1.toml --release -j 10
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  frozen       4 of 4 items passed, 704 s
+   PASS  equiv        6 of 6 items passed, 1157 s
+   PASS  slack        36 of 36 items passed, 1358 s
+   PASS  mutants      2 of 2 items passed, 2507 s
+   PASS  ir           2 of 2 items passed, 2529 s
+   PASS  drc          3 of 3 items passed, 2680 s
+   PASS  routing      6 of 6 items passed, 3004 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_step=160 synth_cells=66176 die_area_um2=63099 core_area_um2=61997
+            cell_area_um2=12452 wire_length_um=1.1615e+06 power_mw=165.52 period_ns=0.8333
+            setup_slack_ns=0.046009 hold_slack_ns=0.010018 timed_endpoints=65593 exceptions=10
+            excepted_endpoints=370 max_delays_ns=0.8333
+   SIGNOFF PASS beam_decoder-1.1: 31 passed; not applicable: antenna, levels, faults
+   make r11-checks r11-views-check
+   CHECK PASS
+   HELD REGISTERS PASS
+   scan-shift: final in 67 s
+   equiv-eco: RTL against synthesis in 24 s, exit 0
+   equiv-eco: synthesis against final in 105 s, exit 0
+   xstate four-state: BENCH PASS
+   views-check: input hold within 1.4 ps and output times within 2.7 ps of the
+     block's own timing; the reset inputs' setup and output slack up to
+     38.8 ps lower as recorded for the views
+   signoff run ... --only mutants,coverage: coverage 3 of 3, mutants 2 of 2
+   signoff run ... --only frozen: frozen 4 of 4
+   make r11-base-bad: the moved spare's digest differs from the released base (caught)
+   drop_flags on build/r11/flow/final/beam_decoder.v: BENCH PASS
+
+The record check found every figure of run r7 again; setup +46.0 ps and
+hold +10.0 ps are those of run r7. This run's whole sign-off took 54
+minutes. The file list of the patched RTL's synthesis, which the size check
+reads, is built first now (commit fae034a): from an empty folder the target
+had stopped at the size check.
+
