@@ -468,3 +468,14 @@ files beside this one.
      - 
      - 
      - ``grade_1333_layout.rst``
+   * - r13
+     - 10dbdb4
+     - release 1.0's whole sign-off again (make signoff-1.0, --release, 10 threads) after r12 in the same folder: SIGNOFF PASS, 30 checks, every r6 figure again; own checks pass; 3,620 s
+     - +46.1
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 
+     - 
+     - ``release.rst``

@@ -310,7 +310,45 @@ Release 1.1 (run r12), ``make signoff-1.1 SIGNOFF_THREADS=10``, exit 0 after
    drop_flags on build/r11/flow/final/beam_decoder.v: BENCH PASS
 
 The record check found every figure of run r7 again; setup +46.0 ps and
-hold +10.0 ps are those of run r7. This run's whole sign-off took 54
+hold +10.0 ps are those of run r7.
+
+Release 1.0 (run r13), ``make signoff-1.0 SIGNOFF_THREADS=10`` in the same
+folder right after, exit 0 after 3,620 s::
+
+   signoff run signoff/beam_decoder.toml --release -j 10
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 679 s
+   PASS  slack        36 of 36 items passed, 1468 s
+   PASS  ir           2 of 2 items passed, 1828 s
+   PASS  mutants      2 of 2 items passed, 2167 s
+   PASS  drc          3 of 3 items passed, 2511 s
+   PASS  routing      6 of 6 items passed, 2649 s
+   PASS  clocks       16 of 16 items passed, 3211 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_step=160 synth_cells=66455 die_area_um2=63099 core_area_um2=61997
+            cell_area_um2=12452 wire_length_um=1.1609e+06 power_mw=165.52 period_ns=0.8333
+            setup_slack_ns=0.046065 hold_slack_ns=0.010072 timed_endpoints=65585 exceptions=10
+            excepted_endpoints=370 max_delays_ns=0.8333
+   SIGNOFF PASS beam_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+   make targets targets-bad scan-shift equiv bench-xstate views-check
+   CHECK PASS
+   HELD REGISTERS PASS
+   31 of 31 faulty layouts caught; BAD LAYOUTS PASS
+   BAD NETLISTS PASS
+   scan-shift: final in 72 s
+   equiv: final in 25 s, exit 0
+   xstate four-state: BENCH PASS
+   views-check: input hold within 1.5 ps and output times within 2.6 ps of the
+     block's own timing; the reset inputs' setup and output slack up to
+     38.8 ps lower as recorded for the views
+
+The figures are those of the first release run of release 1.0 above (setup
++46.1 ps, hold +10.1 ps, 165.5 mW). Its lock check now has three items
+(locked files, pending rows, limits files) where it had two; the
+configuration and the limits of release 1.0 are unchanged. The whole
+sign-off took 54 minutes. This run's whole sign-off took 54
 minutes. The file list of the patched RTL's synthesis, which the size check
 reads, is built first now (commit fae034a): from an empty folder the target
 had stopped at the size check.
