@@ -180,9 +180,8 @@ nearest the mean clock arrival, which the constraints choose when they are
 read. The route stage reads them right after loading the clock tree stage's
 database, before any parasitics and with both corners loaded, so its
 register is chosen on a tree without wires; sign-off chooses it on the
-extracted tree, one corner at a time. At 750 ps, both corners loaded, the
-hold repair ahead of detailed routing also covers the shift mode, as in the
-stage.
+extracted tree, one corner at a time. The stage's hold repair covers the
+shift mode too, in scenes of its own, and so does the trial below.
 
 ``make g1333-port-hold`` (run h1, commit 189bde1) reads each layout's clock
 tree stage (release 1.1's is release 1.0's), routes it globally and
@@ -230,9 +229,9 @@ buffers in all.
 
 The grade's layout was not changed for it: it is signed off as it stands
 (runs r9 and r10) and meets setup with them (+35.2 ps at SS), and release
-1.0's route stage must stay as it is to keep its digest. The remedy for a later layout of the grade is a hook of its
-own settings, after the estimate in the route stage, that reads the
-constraints again. The ECO stage's 12 ps hold margin (run g4 below) has a
+1.0's route stage must stay as it is to keep its digest. The remedy for a
+later layout of the grade is a hook of its own settings, after the estimate
+in the route stage, that reads the constraints again. The ECO stage's 12 ps hold margin (run g4 below) has a
 like cause at the register port's inputs: there the register is chosen with
 both corners loaded, where sign-off loads one.
 
