@@ -479,3 +479,14 @@ files beside this one.
      - 
      - 
      - ``release.rst``
+   * - c6
+     - 7f76299
+     - CI (.ci/run, empty HOME) on a clean clone: 26 of 26 passed in 3,563 s; the grade's final DEF equal to r9's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
