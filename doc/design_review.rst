@@ -335,3 +335,70 @@ flow already times functional D paths between the two trees, so the capture
 record says what capture adds; the macro powers of the grade's IR estimate
 are scaled to 750 ps in its locked limits, and the integration notes give the
 top its share of the drop.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2, release 1.1's function laid out anew at 833.3 ps
+with a clock gate on every SRAM clock pin inside release 1.0's outline, was
+reviewed in the same way, against the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A gate added beside each macro clock pin, as the wrappers' ``ICGx2``,
+       gives 90 to 107 ps of slew into the 25 fF pin at typical against the
+       60 ps limit, and about 40 ps of delay at FF. The corner moves macros
+       already get only 27 and 38 ps of lead, so their inputs would each
+       lose 25 to 40 ps of hold. The enable also has about 85 ps less than
+       ``ce`` at SS.
+     - serious
+     - The gate takes the place of the ``BUFx12f`` that ended each early
+       branch, sized to ``ICGx5``; the branch's lead is aimed at the macro
+       pin through the gate; the macros' hold buffers are counted apart;
+       the enables' setup is judged after the clock tree.
+     - ``flow/settings_1_2.tcl`` and ``flow/sram_gates.tcl``; the clock
+       tree stage's leads and enable slack and the hold table in
+       ``runs/release_1_2_layout.rst``; sign-off's clocks and slew checks
+   * - R2
+     - The power split gave the register files' clock power to the write
+       data pins. There are 21 macro clock pins (67.8 mW) and 2.45 mW of
+       leakage, so the signal pins draw about 1 mW, and holding the write
+       data would save at most that.
+     - moderate
+     - No write-data change; ``rclk`` gated by the read enable and ``wclk``
+       by the write enable apart; a goal of at most 120 mW.
+     - the starting table of release 1.1 (``runs/power_1_1.rst``) and
+       release 1.2's whole sign-off
+   * - R3
+     - ``flow/cts.tcl`` stops when a macro pin is not clocked from
+       ``clk_core``, and ``flow/macro_clocks.tcl`` aims its lead at the pin
+       that it hangs, so hanging the gate leaves every macro late by the
+       gate's delay. Editing these scripts changes release 1.0's rebuild.
+     - serious
+     - Hooks of release 1.2's settings alone take the gates off the tree
+       and hang them with the lead aimed at the macro pin; release 1.0's
+       component digest is checked wherever the scripts are shared.
+     - ``make releases-check`` and CI's ``base-digest``
+   * - R4
+     - The hold-buffer yardstick compared a clock-tree-stage count with a
+       final count, so a higher count at the clock-tree stage could read as
+       fewer.
+     - moderate
+     - Counts compared stage by stage, with the buffers on SRAM inputs
+       apart.
+     - ``flow/hold_stages.py``, ``runs/release_1_2_layout.rst``
+   * - R5
+     - The limits dropped the 10 ps of hold that the top assumes; release
+       1.0's limits accept 0 ps at FF.
+     - serious
+     - Goals of at least 10 ps at FF in ``func``, ``shift`` and ``capture``
+       in release 1.2's limits.
+     - release 1.2's whole sign-off (``goals``)

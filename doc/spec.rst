@@ -441,3 +441,54 @@ discarded first beat is taken, and cleared only by core reset.
 The grade's sources are release 1.1's patched sources with the patches in
 ``grade/1333/`` on top, which ``make g1333-src`` applies in
 ``build/g1333/src/``. Releases 1.0 and 1.1 keep rebuilding as released.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function laid out anew at 833.3 ps with a clock
+gate on every SRAM clock pin, to recover the power that the macros' clock
+pins draw. Its registers, ports and revision field (``0x11``) are release
+1.1's, since software sees no change. The outline, the pins and their order,
+the M8 and M9 straps and the places of the column macros, the backpointer row
+and the stays macros are release 1.0's, so that the chip takes the block as a
+drop-in replacement and only the timing models change.
+
+Each SRAM wrapper takes its macro's clock through a clock gate of its own,
+enabled by the macro's enable for that clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Clock pins
+     - Gate enable
+     - Clocked cycles in the workload
+   * - moves, eight ``fakeram7_64x256``
+     - ``clk``
+     - ``ce`` (write or read)
+     - 20%
+   * - stays, four ``fakeram7_128x64``
+     - ``clk``
+     - ``ce`` (write or read)
+     - 40%
+   * - backpointer, five ``fakeram7_256x256``
+     - ``clk``
+     - ``ce`` (row write or traceback read)
+     - 3%
+   * - beam, two ``fakeregfile_128x64``
+     - ``rclk``, ``wclk``
+     - read enable, write enable
+     - about 20% each
+
+``scan_en`` opens every gate in shift, and ``scan_mode`` keeps the macros
+idle in shift and capture as before. An idle macro is not clocked, so it
+keeps the word of its last read on its outputs, where release 1.1's macros
+gave an unknown word in cycles without a read. No logic uses a read word
+after the edge that follows the read, so the block's function is unchanged.
+The drop flags sit on clock gates of their own, as in the 1.333 GHz grade.
+
+Release 1.2's sources are release 1.1's patched sources with the grade's
+drop-flag patch (``grade/1333/rtl.patch``) and the patches in
+``release/1.2/`` on top, which ``make r12-src`` applies in
+``build/r12/src/``. Releases 1.0 and 1.1 and the grade keep rebuilding as
+released.
