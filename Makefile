@@ -53,9 +53,11 @@ $(FLOW)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl STAGE
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 # A grade's own settings file changes the stages' settings (flow/setup.tcl).
+# Scripts that the settings file sources are named in FLOW_SETTINGS_SOURCES.
 FLOW_SETTINGS ?=
+FLOW_SETTINGS_SOURCES ?=
 export FLOW_SETTINGS
-LAYOUT_SETUP := flow/setup.tcl $(FLOW_SETTINGS)
+LAYOUT_SETUP := flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_SOURCES)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
 floorplan: $(FLOW)/floorplan/scan.odb
@@ -289,9 +291,10 @@ $(VIEWS)/compare.txt: $(foreach corner,ss ff,$(VIEWS_CHECK)/model_$(corner).csv 
 # sign-offs run again under signoff-1.0 and signoff-1.1.
 .PHONY: signoff-1.0 signoff-1.1 releases-check
 
-# The releases are checked whatever the grade's verdict.
+# The released designs are rebuilt beside release 1.2's sign-off and checked
+# whatever its verdict.
 signoff:
-	$(MAKE) g1333-signoff; status=$$?; $(MAKE) releases-check || status=1; exit $$status
+	$(MAKE) -k -j2 r12-signoff releases-check
 
 signoff-1.0: gds views
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS)
@@ -423,17 +426,19 @@ signoff-1.1: r11-signoff
 	$(MAKE) r11-bench-netlist NETLIST=$(R11_FLOW)/final/$(TOP).v
 
 # RELEASES AS RELEASED
-# Release 1.0's final components must keep the released digest, and release
-# 1.1's final layout, netlist and views must equal the released ones byte for
-# byte (eco/release_1_1.sha256, views/1.1). Release 1.0's views must equal
-# views/.
+# Release 1.0's final components must keep the released digest, and the final
+# layouts and netlists of release 1.1 and of the grade must equal the released
+# ones byte for byte (eco/release_1_1.sha256, grade/1333/release.sha256), as
+# must each release's views (views/, views/1.1, views/1333).
 RELEASED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_pins.csv
 
-releases-check: r11-layout r11-views views
+releases-check: r11-layout r11-views views g1333-finish g1333-views
 	python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
 	for view in $(RELEASED_VIEWS); do cmp views/$$view $(VIEWS)/$$view || exit 1; done
 	sha256sum -c eco/release_1_1.sha256
 	for view in $(RELEASED_VIEWS); do cmp views/1.1/$$view $(R11)/views/$$view || exit 1; done
+	sha256sum -c grade/1333/release.sha256
+	for view in $(RELEASED_VIEWS) $(TOP)_capture.sdc; do cmp views/1333/$$view $(G1333)/views/$$view || exit 1; done
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -623,9 +628,9 @@ $(foreach layout,r11 g1333,$(eval $(call port_hold_rules,$(layout))))
 
 # ABSTRACT BEFORE PLACEMENT
 # The outline, pins and straps are fixed once the power grid stands, so the
-# grade's abstract is written from its floorplan and must equal release 1.0's
-# before placement starts.
-$(G1333_FLOW)/floorplan/abstract.diff: $(G1333_FLOW)/floorplan/scan.odb flow/views_lef.tcl views/$(TOP).lef
+# abstract of the grade and of release 1.2 is written from its floorplan and
+# must equal release 1.0's before placement starts.
+build/%/flow/floorplan/abstract.diff: build/%/flow/floorplan/scan.odb flow/views_lef.tcl views/$(TOP).lef
 	VIEWS_IN=$< VIEWS_OUT=$(@D)/abstract.lef THREADS=$(THREADS) $(RUN_LAYOUT) flow/views_lef.tcl \
 	  > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 	diff views/$(TOP).lef $(@D)/abstract.lef > $@.part || { head -20 $@.part; exit 1; }
@@ -636,16 +641,94 @@ g1333-abstract: $(G1333_SRC)/design.json
 	$(G1333_FLOW_MAKE) $(G1333_FLOW)/floorplan/abstract.diff
 
 # SIGN-OFF OF THE GRADE
-# While the grade has a row in tb/pending it cannot pass --release, so its run
-# is then a whole run without it, whose verdict is SIGNOFF OPEN.
-G1333_RELEASE = $(if $(shell grep -s '^beam_decoder_1333' tb/pending),,--release)
-
+# The grade's whole sign-off runs again under make signoff-1333, as released.
 # The frozen check compares the grade's final layout with release 1.0's, so
 # release 1.0 is laid out first.
-.PHONY: g1333-signoff g1333-checks
+.PHONY: g1333-signoff g1333-checks signoff-1333
 g1333-signoff: $(G1333_SRC)/design.json $(FLOW)/final/$(TOP).odb
 	$(G1333_FLOW_MAKE) gds views
-	signoff run signoff/beam_decoder_1333.toml $(G1333_RELEASE) -j $(SIGNOFF_THREADS)
+	signoff run signoff/beam_decoder_1333.toml --release -j $(SIGNOFF_THREADS)
 	$(MAKE) g1333-checks
 
+signoff-1333: g1333-signoff
+
 g1333-checks: g1333-targets g1333-targets-bad g1333-scan-shift g1333-equiv g1333-bench-xstate g1333-views-check
+
+# RELEASE 1.2
+# Release 1.1's function laid out anew at 833.3 ps with a clock gate on every
+# SRAM clock pin, in release 1.0's outline and pins. Its sources are release
+# 1.1's patched sources with the grade's drop flags and release 1.2's own
+# patches on top.
+R12 := build/r12
+R12_SRC := $(R12)/src
+R12_FLOW := $(R12)/flow
+R12_PATCHES := eco/rtl.patch eco/tests.patch release/1.2/design.patch grade/1333/rtl.patch \
+  release/1.2/sram_gates.patch
+
+.PHONY: r12-src
+
+r12-src: $(R12_SRC)/design.json
+
+$(R12_SRC)/design.json: $(R12_PATCHES) $(R11_BASE) $(R11_SRC)/design.json
+	rm -rf $(R12_SRC).new
+	mkdir -p $(R12_SRC).new
+	cp -r rtl tb tests model design.json $(R12_SRC).new/
+	for patch in $(R12_PATCHES); do \
+	  patch -s -f -d $(R12_SRC).new -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(R12_SRC)
+	mv $(R12_SRC).new $(R12_SRC)
+
+# LAYOUT OF RELEASE 1.2
+# The stages of release 1.0 in a folder of their own, on release 1.2's sources
+# and settings with release 1.0's constraints. The router's and timer's results
+# are checked against release 1.2's own keys in tb/pending.
+R12_SETTINGS := flow/settings_1_2.tcl
+R12_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R12_SRC)/design.json"))["files"]))' 2>/dev/null)
+R12_FLOW_MAKE = $(MAKE) --no-print-directory FLOW=$(R12_FLOW) RTL="$(R12_RTL)" \
+  SDC_CAPTURE=constraints/beam_decoder_capture.sdc FLOW_SETTINGS=$(R12_SETTINGS) \
+  FLOW_SETTINGS_SOURCES=flow/sram_gates.tcl \
+  PLACE_AFTER=$(R12_FLOW)/floorplan/abstract.diff ROUTE_PENDING=tb/pending ROUTE_PENDING_PREFIX=beam_decoder_1_2_ \
+  SIGNOFF_CONFIG=signoff/beam_decoder_1_2.toml DESIGN_JSON=$(R12_SRC)/design.json CHECK_FLOW=$(R12_FLOW) \
+  CHECKS=$(R12)/checks VIEWS_FLOW=$(R12_FLOW) VIEWS=$(R12)/views BENCH_DIR=$(R12)/bench \
+  TARGETS_OPTIONS="$(R12_TARGETS_OPTIONS)" PICTURE_NAME=final_1_2 ECO_HOLD_MARGIN=$(R12_ECO_HOLD_MARGIN)
+
+R12_ECO_HOLD_MARGIN := 10
+R12_TARGETS_OPTIONS := --synchroniser-distance 2
+R12_TARGETS := synth floorplan place chains cts route eco finish gds check-route early picture picture-final \
+  views views-check targets targets-bad scan-shift equiv bench bench-xstate unit cases-current
+
+.PHONY: $(addprefix r12-,$(R12_TARGETS)) r12-abstract
+
+$(addprefix r12-,$(R12_TARGETS)): r12-%: $(R12_SRC)/design.json
+	$(R12_FLOW_MAKE) $*
+
+r12-abstract: $(R12_SRC)/design.json
+	$(R12_FLOW_MAKE) $(R12_FLOW)/floorplan/abstract.diff
+
+# SIGN-OFF OF RELEASE 1.2
+# While release 1.2 has a row in tb/pending it cannot pass --release, so its
+# run is then a whole run without it, whose verdict is SIGNOFF OPEN. The
+# frozen check compares its final layout with release 1.0's, so release 1.0 is
+# laid out first.
+R12_RELEASE = $(if $(shell grep -s '^beam_decoder_1_2' tb/pending),,--release)
+
+.PHONY: r12-signoff r12-checks
+r12-signoff: $(R12_SRC)/design.json $(FLOW)/final/$(TOP).odb
+	$(R12_FLOW_MAKE) gds views
+	signoff run signoff/beam_decoder_1_2.toml $(R12_RELEASE) -j $(SIGNOFF_THREADS)
+	$(MAKE) r12-checks
+
+r12-checks: r12-targets r12-targets-bad r12-scan-shift r12-equiv r12-bench-xstate r12-views-check
+
+# POWER BY PART
+# Release 1.2's workload power from its whole sign-off, split as release 1.1's
+# was (runs/power_1_1.rst): macros by pin, clock tree, registers and logic by
+# unit, repair and hold buffers.
+.PHONY: r12-power-table r11-power-table
+r12-power-table:
+	python3 flow/power_split.py build/signoff/beam_decoder_1_2/power --netlist $(R12_FLOW)/final/$(TOP).v \
+	  --config signoff/beam_decoder_1_2.toml
+
+r11-power-table:
+	python3 flow/power_split.py build/signoff/beam_decoder-1.1/power --netlist $(R11_FLOW)/final/$(TOP).v \
+	  --config signoff/beam_decoder_1_1.toml

@@ -13,18 +13,25 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The SRAMs are taken off clk_core while the tree is built, so that it balances
-# the registers alone, and go back on branches of their own afterwards.
+# the registers alone, and go back on branches of their own afterwards. Where
+# the SRAM clocks pass through clock gates of their own, the settings' hooks
+# take the gates off and hang them instead.
 set block [ord::get_db_block]
 set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin [$inst getITerms] {
-    if {![regexp {^[rw]?clk$} [[$pin getMTerm] getName]]} continue
-    if {[[$pin getNet] getName] ne "clk_core"} {
-      error "cts: [$inst getName] is not clocked from clk_core"
+set gated_sram_clocks [llength [info procs ::hook_cts_sram_pins]]
+if {$gated_sram_clocks} {
+  flow_hook cts_sram_pins
+} else {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      if {![regexp {^[rw]?clk$} [[$pin getMTerm] getName]]} continue
+      if {[[$pin getNet] getName] ne "clk_core"} {
+        error "cts: [$inst getName] is not clocked from clk_core"
+      }
+      lappend macro_clock_pins $pin
+      $pin disconnect
     }
-    lappend macro_clock_pins $pin
-    $pin disconnect
   }
 }
 
@@ -66,7 +73,11 @@ puts [format "cts: %d buffers at the clk_reg root, mean arrival %.1f ps against 
 # SCAN ORDER AND SRAM CLOCKS
 source $flow_dir/scan_trace.tcl
 source $flow_dir/scan_reorder.tcl
-source $flow_dir/macro_clocks.tcl
+if {$gated_sram_clocks} {
+  flow_hook cts_sram_branches
+} else {
+  source $flow_dir/macro_clocks.tcl
+}
 detailed_placement
 
 # TIMING REPAIR

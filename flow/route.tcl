@@ -17,6 +17,7 @@ global_route -congestion_report_file $out/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+flow_hook route_estimate
 global_route -start_incremental
 repair_design
 repair_timing -setup {*}$repair_setup_options
