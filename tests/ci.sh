@@ -60,30 +60,38 @@ check cases-current-1.1 make r11-cases-current
 check unit-benches-1.1 make r11-unit
 check four-state-reset-1.1 make r11-bench-xstate
 
-# Release 1.0's layout is routed again beside the grade's checks below.
+# Release 1.0's layout is routed again beside release 1.2's checks below.
 make finish > build/ci/flow-route-job.log 2>&1 &
 flow_job=$!
 
 # FUNCTION OF THE 1.333 GHZ GRADE
-# Release 1.1's bench on the grade's sources at 750 ps, with mutants and coverage.
+# Release 1.1's bench on the grade's sources at 750 ps. The grade is released,
+# so its mutants, coverage and layout are left to make signoff.
 check g1333-sources make g1333-src
-check signoff-function-1333 signoff run signoff/beam_decoder_1333.toml --only lock,design,bench,mutants,coverage \
+check signoff-function-1333 signoff run signoff/beam_decoder_1333.toml --only lock,design,bench \
   --out build/signoff/ci-function-1333 -j 8
-check unit-benches-1333 make g1333-unit
 check four-state-reset-1333 make g1333-bench-xstate
 
-# LAYOUT OF THE GRADE THROUGH ROUTING
-check g1333-flow-place make g1333-place
-check g1333-signoff-early make g1333-early
-check g1333-flow-route make g1333-finish
-check g1333-route-results make g1333-check-route
-check g1333-layout-targets make g1333-targets
-check g1333-layout-targets-fail make g1333-targets-bad
-check g1333-scan-shift make g1333-scan-shift
-check g1333-equivalence make g1333-equiv
+# FUNCTION OF RELEASE 1.2
+# Release 1.1's bench on release 1.2's sources, with mutants and coverage.
+check r12-sources make r12-src
+check signoff-function-1_2 signoff run signoff/beam_decoder_1_2.toml --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci-function-1_2 -j 8
+check unit-benches-1_2 make r12-unit
+check four-state-reset-1_2 make r12-bench-xstate
+
+# LAYOUT OF RELEASE 1.2 THROUGH ROUTING
+check r12-flow-place make r12-place
+check r12-signoff-early make r12-early
+check r12-flow-route make r12-finish
+check r12-route-results make r12-check-route
+check r12-layout-targets make r12-targets
+check r12-layout-targets-fail make r12-targets-bad
+check r12-scan-shift make r12-scan-shift
+check r12-equivalence make r12-equiv
 
 # RELEASE 1.0'S LAYOUT
-# The grade shares the flow's scripts, so release 1.0 is routed again and its
+# Release 1.2 shares the flow's scripts, so release 1.0 is routed again and its
 # components must equal the released ones. Its own layout checks are left to
 # make signoff, since an equal digest leaves them nothing new to find.
 check flow-route finished "$flow_job" build/ci/flow-route-job.log
