@@ -1,3 +1,11 @@
+# PLACEMENT
+# At release 1.0's density of 60% the list's tail met the east column and
+# folded north, so that banks 26 and 27 stood 27.1 um apart against the
+# 25 um of the list order check. At 62% each bank is packed closer and the
+# list runs 375 um through its bank centres instead of 393, with no step
+# over 22.8 um.
+set place_density 0.62
+
 # SYNCHRONISERS
 # Each synchroniser's first stage is put beside its second, so that the
 # metastable node has the shortest wire and the most settling time. The second
