@@ -732,3 +732,15 @@ r12-power-table:
 r11-power-table:
 	python3 flow/power_split.py build/signoff/beam_decoder-1.1/power --netlist $(R11_FLOW)/final/$(TOP).v \
 	  --config signoff/beam_decoder_1_1.toml
+
+# CAPTURE MASKS OF RELEASE 1.2
+# The flops that an SRAM output reaches through logic alone, in release 1.2's
+# final netlist, beside release 1.1's (doc/integration.rst, "Scan capture").
+.PHONY: r12-capture-masks
+r12-capture-masks: $(R12_FLOW)/final/$(TOP).v $(R11_FLOW)/final/$(TOP).v flow/sram_loaded.tcl
+	@mkdir -p $(R12)/loaded
+	for layout in r12 r11; do \
+	  LOADED_NETLIST=build/$$layout/flow/final/$(TOP).v LOADED_OUT=$(R12)/loaded/$$layout.txt THREADS=$(THREADS) \
+	    $(RUN_LAYOUT) flow/sram_loaded.tcl > $(R12)/loaded/$$layout.log 2>&1 \
+	    || { tail -20 $(R12)/loaded/$$layout.log; exit 1; }; \
+	  echo "$$layout:"; cat $(R12)/loaded/$$layout.txt; done

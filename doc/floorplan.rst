@@ -327,3 +327,74 @@ list's compare, pick and select cells carry most of it.
      - 175
      - 3.4%
      - 0.2%
+
+Release 1.2
+-----------
+
+Release 1.2 is laid out by the same stages with release 1.0's constraints
+and its own settings file, ``flow/settings_1_2.tcl``. The macros, pins and
+straps keep release 1.0's places, and the abstract written from release
+1.2's floorplan equals release 1.0's before placement starts
+(``build/r12/flow/floorplan/abstract.diff``).
+
+* SRAM clocks. Each SRAM clock pin is driven by its wrapper's clock gate.
+  The gates' clock inputs are taken off the tree while it is built, and each
+  gate is sized to ``ICGx5`` and placed at its macro's clock pin, where
+  release 1.0 has the ``BUFx12f`` that ends the pin's early branch. An
+  ``ICGx2`` into the 25 fF pin would give 90 to 107 ps of slew at typical
+  against the 60 ps limit, an ``ICGx5`` about 47 ps. ``flow/sram_gates.tcl``
+  then hangs each gate's clock input on a branch whose tap is chosen so that
+  the macro pin, through the gate, leads the registers that drive the macro
+  by 50 ps at FF, as for release 1.0's pins. The gate's enable is timed at
+  the gate's own early clock, and it had 158 ps of setup slack at SS after
+  the tree.
+* Placement. The target density is 62% instead of 60%. At 60% the list's
+  tail met the east column of macros and folded, and two neighbouring banks
+  stood 27.1 um apart, over the 25 um that the floorplan check allows.
+* Synchronisers. As in the grade, each first stage is put beside its second,
+  and the targets hold the gap to 2 um.
+* Port budgets. The route stage reads the constraints again once the global
+  routes are estimated, so that the register from which the port budgets
+  count is chosen on a tree with wires.
+
+The SLVT share of release 1.2's final netlist by unit, from ``make
+r12-targets``, is 9.3% of all 80,871 cells (release 1.1: 6.9%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - SLVT
+     - Share of unit
+     - Share of block
+   * - ``u_list``
+     - 34,357
+     - 3,837
+     - 11.2%
+     - 4.7%
+   * - top level (repair, hold and clock buffers)
+     - 20,927
+     - 2,946
+     - 14.1%
+     - 3.6%
+   * - ``u_traceback``
+     - 4,066
+     - 323
+     - 7.9%
+     - 0.4%
+   * - ``u_expansion``
+     - 4,093
+     - 183
+     - 4.5%
+     - 0.2%
+   * - ``u_sort``
+     - 724
+     - 120
+     - 16.6%
+     - 0.1%
+   * - other units
+     - 16,704
+     - 104
+     - 0.6%
+     - 0.1%

@@ -490,3 +490,69 @@ files beside this one.
      - 
      - 
      - 
+   * - w1
+     - 54e2e35
+     - release 1.1's workload power split by macro pin, clock tree, registers, logic and hold buffers from run r12's power check (flow/power_split.py): 165.52 mW, of it 67.73 mW in the 21 macro clock pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_1_1.rst``
+   * - n1
+     - efec737
+     - release 1.2's first layout at 60% density through the final stage (make r12-finish): routed clean; ECO hold 5.5 to 10.1 ps; 81,323 cells, 3,980 hold buffers, skew 47.9 ps at SS
+     - +22.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 81,323
+     - 
+     - ``release_1_2_layout.rst``
+   * - n2
+     - efec737
+     - signoff --only timing,power on n1 (6 threads, 74 min): 9 checks pass, setup +32.4 ps, hold +10.1 ps at FF in every mode, 109.7 mW
+     - +32.4
+     - 0
+     - +10.1
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2_layout.rst``
+   * - c7
+     - 9a93d39
+     - CI (.ci/run, empty HOME) on a clean clone, beside r14: 27 of 29 passed in 3,461 s; release 1.2's layout targets and their bad copies failed on the list order (banks 26 and 27 27.1 um apart, bound 25 um)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2_layout.rst``
+   * - r14
+     - 9a93d39
+     - release 1.2's whole sign-off with --record on n1 (10 threads): SIGNOFF PASS, 30 checks; setup +32.4 ps, hold +10.1 ps, 109.69 mW, IR 1.10%; superseded by n3, whose rows replaced these
+     - +32.4
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 81,323
+     - 
+     - ``release_1_2_layout.rst``
+   * - n3
+     - 97cb637
+     - release 1.2's layout at 62% density (make r12-finish): list order 22.8 um at most; routed clean; ECO hold 6.9 to 10.1 ps; 80,871 cells, 3,225 hold buffers, skew 24.1 ps at SS
+     - +49.5
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 80,871
+     - 
+     - ``release_1_2_layout.rst``
