@@ -556,3 +556,25 @@ files beside this one.
      - 80,871
      - 
      - ``release_1_2_layout.rst``
+   * - r15
+     - 97cb637
+     - release 1.2's whole sign-off with --record on n3 (8 threads, about 95 min): SIGNOFF FAIL, 29 checks pass, goals fail on hold at FF, +9.8 ps against 10 ps in every mode (rows in tb/pending); setup +59.1 ps, 109.83 mW, IR 1.88% on VSS
+     - +59.1
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 80,871
+     - 
+     - ``release_1_2_signoff.rst``
+   * - c8
+     - 97cb637
+     - CI (.ci/run, empty HOME) on a clean clone, beside r15 and three DRC draws: 29 of 29 passed in 4,116 s; release 1.2's final DEF and netlist equal r15's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
