@@ -114,9 +114,13 @@ DEF and netlist equal those of this run byte for byte): layout targets with
 the held-register check (4,807 held flops, all listed) and SLVT at 9.3%,
 the bad layouts and netlists that must fail them, scan shift through all 16
 chains, the equivalence proof, the four-state reset run, and the router's
-and timer's results. ``make r12-views-check`` was not run. The capture
-masks are the same 438 flops as release 1.1's (``make r12-capture-masks``,
-run on this layout's netlist).
+and timer's results. ``make r12-views-check`` passed on this layout's
+views: the models' port timing agrees with the block's within 3 ps, but
+for the two reset inputs' bound, which no model carries, and output slack
+up to 39.1 ps lower at the top by the clock reconvergence credit, as for
+the earlier releases (``runs/views_model.rst``). The capture masks are the
+same 438 flops as release 1.1's (``make r12-capture-masks``, run on this
+layout's netlist).
 
 Not run
 -------
