@@ -578,3 +578,36 @@ files beside this one.
      - 
      - 
      - 
+   * - d13
+     - 97cb637
+     - drc check alone on release 1.2's final layout, seed 2 (2 threads): pass, 131 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``drc_draws.rst``
+   * - d14
+     - 97cb637
+     - drc check alone on release 1.2's final layout, seed 3 (2 threads): pass, 131 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``drc_draws.rst``
+   * - d15
+     - 97cb637
+     - drc check alone on release 1.2's final layout, seed 4 (2 threads): pass, 131 windows; with r15's draw 266 of 651 windows judged
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``drc_draws.rst``

@@ -290,3 +290,54 @@ grade's release run rebuilt byte for byte) bring the six draws to 305 of
 Each new draw added about 17 windows that no earlier draw had judged; the
 draws keep returning to the standard cell area between the macro columns.
 The other 346 windows were not judged on the grade's layout.
+
+Release 1.2
+-----------
+
+We ran the drc check alone on release 1.2's final layout (commit 97cb637,
+the layout of its whole run r15) with seeds 2, 3 and 4 (runs d13 to d15),
+two threads each, beside the whole run::
+
+   signoff run signoff/beam_decoder_1_2.toml --only drc --seed N --out build/signoff/drc12_seedN -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+     - Time
+   * - whole run r15 (default seed)
+     - 131
+     - pass, 0 violations
+     - 74,354 in 15 rules
+     - ended 73 min into the whole run
+   * - seed 2 (run d13)
+     - 131
+     - pass, 0 violations
+     - 74,511 in 15 rules
+     - 103 min at 2 cores
+   * - seed 3 (run d14)
+     - 131
+     - pass, 0 violations
+     - 74,614 in 15 rules
+     - 106 min at 2 cores
+   * - seed 4 (run d15)
+     - 131
+     - pass, 0 violations
+     - 73,007 in 15 rules
+     - 101 min at 2 cores
+
+Together the four draws judged 266 of the die's 651 windows::
+
+   $PYTHON_EXE runs/drc_windows.py run=build/signoff/beam_decoder_1_2/drc \
+     seed2=build/signoff/drc12_seed2/drc seed3=build/signoff/drc12_seed3/drc \
+     seed4=build/signoff/drc12_seed4/drc
+   run: 131 windows
+   seed2: 130 windows
+   seed3: 129 windows
+   seed4: 129 windows
+   together: 266 of 651 windows
+
+The other 385 windows of release 1.2's layout were not judged by the deck.

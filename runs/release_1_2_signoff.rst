@@ -122,6 +122,10 @@ the earlier releases (``runs/views_model.rst``). The capture masks are the
 same 438 flops as release 1.1's (``make r12-capture-masks``, run on this
 layout's netlist).
 
+Three further DRC draws on this layout (seeds 2 to 4, runs d13 to d15)
+were clean, and with the run's own draw judged 266 of the die's 651
+windows (``runs/drc_draws.rst``).
+
 Not run
 -------
 
