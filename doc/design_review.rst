@@ -401,4 +401,5 @@ reviewed in the same way, against the released project.
      - serious
      - Goals of at least 10 ps at FF in ``func``, ``shift`` and ``capture``
        in release 1.2's limits.
-     - release 1.2's whole sign-off (``goals``)
+     - release 1.2's whole sign-off (``goals``), which found hold 0.2 ps
+       short in run r15 (``tb/pending``)
