@@ -447,10 +447,10 @@ module tb_beam_decoder;
     if (reg_reset_seen && !reg_in_reset && $isunknown(reg_ack)) begin
       fail("reg_ack is unknown after reset");
     end
-    if (reg_in_reset && reg_ack === 1'b1) begin
+    if ((reg_in_reset || (reg_reset_seen && !reg_sync)) && reg_ack === 1'b1) begin
       fail("reg_ack is high during the register reset");
     end
-    if (reg_in_reset && reg_rdata !== 32'd0) begin
+    if ((reg_in_reset || (reg_reset_seen && !reg_sync)) && reg_rdata !== 32'd0) begin
       fail($sformatf("reg_rdata is 0x%08x during the register reset", reg_rdata));
     end
     if (req_at_edge && !req_prev) begin
@@ -609,7 +609,7 @@ module tb_beam_decoder;
     end else if (core_quiet < 1000) begin
       core_quiet++;
     end
-    if (core_in_reset && !core_sync) begin
+    if ((core_in_reset || core_reset_seen) && !core_sync) begin
       core_reset_seen = 1'b1;
       check_ready_after_reset = 1'b1;
       if (sc_ready !== 1'b0) begin
