@@ -663,7 +663,7 @@ R12 := build/r12
 R12_SRC := $(R12)/src
 R12_FLOW := $(R12)/flow
 R12_PATCHES := eco/rtl.patch eco/tests.patch release/1.2/design.patch grade/1333/rtl.patch \
-  release/1.2/sram_gates.patch
+  release/1.2/sram_gates.patch release/1.2/reset_outputs.patch
 
 .PHONY: r12-src
 
@@ -692,7 +692,10 @@ R12_FLOW_MAKE = $(MAKE) --no-print-directory FLOW=$(R12_FLOW) RTL="$(R12_RTL)" \
   CHECKS=$(R12)/checks VIEWS_FLOW=$(R12_FLOW) VIEWS=$(R12)/views BENCH_DIR=$(R12)/bench \
   TARGETS_OPTIONS="$(R12_TARGETS_OPTIONS)" PICTURE_NAME=final_1_2 ECO_HOLD_MARGIN=$(R12_ECO_HOLD_MARGIN)
 
-R12_ECO_HOLD_MARGIN := 10
+# The ECO stage times both corners in one session. On release 1.2's layout it
+# read 0.3 ps more hold at FF than sign-off's session of one corner (run r15),
+# so hold is repaired to 11 ps for sign-off's 10.
+R12_ECO_HOLD_MARGIN := 11
 R12_TARGETS_OPTIONS := --synchroniser-distance 2
 R12_TARGETS := synth floorplan place chains cts route eco finish gds check-route early picture picture-final \
   views views-check targets targets-bad scan-shift equiv bench bench-xstate unit cases-current

@@ -152,6 +152,21 @@ def define_runs():
     run.events.append(event(REG_RESET, ON_INPUT, chunk=busy, step=90, param=40))
     runs.append(run)
 
+    # CORE RESET WITH A BASE BEAT WAITING
+    # The spine holds bs_ready low while the core reset pin falls. In the first
+    # reset it raises bs_ready in the cycle after the second edge, in the second
+    # one cycle earlier, so that the waiting beat is taken at that edge and the
+    # next beat is loaded. The third chunk shows the port working again.
+    run = Run("base_reset")
+    first = run.add(0, 129)
+    second = run.add(0, 129, after=first)
+    run.add(0, 129, after=second)
+    run.events.append(event(STALL, ON_OUTPUT, chunk=first, beat=1, param=303))
+    run.events.append(event(CORE_RESET, AFTER, delay=300, param=20))
+    run.events.append(event(STALL, ON_OUTPUT, chunk=second, beat=1, param=302))
+    run.events.append(event(CORE_RESET, AFTER, delay=300, param=20))
+    runs.append(run)
+
     # REGISTER HANDSHAKE
     run = Run("regs")
     run.add(0, 129, phase=1)
