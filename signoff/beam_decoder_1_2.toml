@@ -62,8 +62,8 @@ sdc = ["constraints/beam_decoder_capture.sdc"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.150]
-output_ns = [0.0, 0.150]
+input_ns = [0.0, 0.1667]
+output_ns = [0.0, 0.1667]
 
 # POWER
 [power]
