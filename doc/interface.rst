@@ -3,8 +3,10 @@ Beam decoder interface
 
 This note gives everything that is seen at the ports and registers of
 ``beam_decoder``, fully enough to verify the block from it. Decoding itself is
-specified in ``doc/spec.rst``. It covers releases 1.0 and 1.1, which differ
-only in the drop flags of ``STATUS`` and the revision in ``PARAMS``.
+specified in ``doc/spec.rst``. It covers every release. Release 1.1 adds
+the drop flags of ``STATUS`` and the revision in ``PARAMS``, which the
+1.333 GHz grade and release 1.2 keep, and the first cycle of a reset differs
+as "Resets" says.
 
 Ports
 -----
@@ -171,7 +173,8 @@ A transfer happens on a rising ``clk_core`` edge with ``sc_valid`` and
 ``sc_ready`` high. ``sc_valid`` may not fall, and the beat may not change,
 until the transfer. A step is 128 beats. ``sc_start`` is high on the step's
 first beat and low on the others. The sideband is read only with the first
-beat. Steps of the two slots may come in any order, but the steps of one slot
+beat. ``sc_tag``, ``sc_head`` and ``sc_tail`` count only on a chunk's first
+step. Steps of the two slots may come in any order, but the steps of one slot
 come in chunk order, and a chunk's steps run from one with ``sc_first`` to one
 with ``sc_last`` (129 to 2,048 steps).
 
@@ -200,7 +203,8 @@ and the block lowers ``reg_ack`` after that. A new request may be raised once
 
 The access itself is made in the ``clk_core`` domain. The request crosses
 through a two-flop synchroniser, the access is made, and the acknowledge comes
-back through another. ``reg_ack`` and ``reg_rdata`` are ``clk_reg`` flops.
+back through another. ``reg_ack`` and ``reg_rdata`` are ``clk_reg`` flops,
+gated at the port by the synchronised register reset.
 Read data is captured once, in the cycle in which the synchronised acknowledge
 is first seen, and is not changed again while ``reg_ack`` is high. The
 internal request falls as soon as the acknowledge is seen, and the next one is
@@ -273,9 +277,10 @@ and the minor one in bits 19:16. Release 1.1 reads ``0x11``. Release 1.0 has
 no revision field and reads 0 there, as it does in ``STATUS`` bits 7:6.
 
 A chunk takes the margin when the list starts its first step, which can be up
-to two steps after that step's beats were accepted. To give a chunk a new
-margin, write ``MARGIN`` before its first step is sent and after the list has
-started every earlier chunk of both slots (``STEPS`` has advanced past them).
+to two steps after that step's beats were accepted, or later while its slot
+has no free context. To give a chunk a new margin, write ``MARGIN`` before
+its first step is sent and after the list has started every earlier chunk of
+both slots.
 
 Drop flags
 ~~~~~~~~~~
@@ -303,6 +308,8 @@ within a few cycles, long before the next step's first beat arrives. A
 ``STATUS`` read returns the flags as they are in the ``clk_core`` cycle in
 which the core makes the access, so it sees every flag set at an earlier
 edge. A read whose ``reg_req`` rises after that edge always sees the flag.
+A slot's discard bit clears at the same edge after the transfer of the first
+beat with ``sc_first`` that ends the discard.
 
 Resets
 ------
@@ -335,6 +342,15 @@ In the first cycle after either reset ends, every port may transfer: the
 score stream can accept a beat, and a register request raised then is served.
 ``sc_ready`` is its flop gated by the synchronised reset, so it is low in
 every cycle of a core reset and can be high in the first cycle after it.
+``bs_valid``, ``reg_ack`` and ``reg_rdata`` are likewise gated, so
+``bs_valid`` and ``reg_ack`` are low and ``reg_rdata`` is 0 in every cycle of
+their domain's reset.
+
+Releases 1.0 and 1.1 and the 1.333 GHz grade miss this in the first cycle of
+a reset. There ``bs_valid``, ``reg_ack`` and ``reg_rdata`` are flops alone,
+which the reset clears one edge later, so they keep their values for that
+cycle. A base beat waiting at the port can then be transferred, and
+``reg_ack`` can rise for a request that the host has already withdrawn.
 No control output (``sc_ready``, ``bs_valid``, ``bs_last``, ``reg_ack``) is
 unknown from the third edge of its clock after its reset pin falls.
 

@@ -131,7 +131,8 @@ The score stream's sideband (``sc_slot``, ``sc_first``, ``sc_last``,
 stored with that step's score buffer. It travels with the step, because the
 loader works up to two steps ahead of the list.
 
-Each slot has two chunk contexts. A context holds the tag, head and tail
+Each slot has two chunk contexts. A chunk takes its slot's context 0 if it
+is free, else context 1. A context holds the tag, head and tail
 flags, the margin, the step count and, once the last step has run, the chunk
 length. A context is taken at the chunk's first step, when the margin register
 is copied into it, so a margin written mid-chunk applies from the next chunk
@@ -201,8 +202,8 @@ period of slot ``s`` starts when all of these hold:
 * for a chunk's first step, slot ``s`` has a free context.
 
 The slot other than the last one started is tried first. When neither slot is
-ready, the list waits. A lone chunk therefore runs at most one step in two
-periods. The loader takes one beat a cycle, so a step never takes less than 128
+ready, the list waits. A lone chunk therefore runs one step in 239 cycles at
+K = 128. The loader takes one beat a cycle, so a step never takes less than 128
 cycles, and the sustained rate with both slots busy is
 ``max(5K/4, 128)`` cycles a step.
 
@@ -305,8 +306,8 @@ Base packer
 
 * Moves leave the LIFO with their step numbers. The packer drops stays and
   the steps that stitching cuts, and packs the rest into beats as above.
-* ``bs_valid`` and the beat are flops at the port, fed from a two-entry
-  buffer. ``bs_ready`` passes through no more than two gates before the port
+* The beat and ``bs_valid`` are flops at the port, fed from a two-entry
+  buffer, and ``bs_valid`` is also gated by the synchronised core reset. ``bs_ready`` passes through no more than two gates before the port
   register, the buffer pop and the status flops, which fits its 300 ps input
   budget.
 * Backpressure stalls the LIFO, then the traceback, then the backpointer
@@ -327,7 +328,10 @@ Clocks, resets and modes
   so scan patterns neither write the memories nor read them.
 * Control state, counters, valid bits and handshake flops have a synchronous
   reset. Data registers (list and shadow payload, pipelines, buffers) have
-  none.
+  none. A synchronous reset acts at the first edge that samples the
+  synchronised reset, one cycle into the domain's reset, so the outputs that
+  must hold from its first cycle (``sc_ready``, ``bs_valid``, ``reg_ack`` and
+  ``reg_rdata``) are gated by the synchronised reset as well.
 * Every register group with an enable is clocked through a ``clock_gate``
   (ICG cell) whose test enable is ``scan_en``. Registers that share an enable
   share a gate. A gate opens only in the cycles in which its group takes a new
@@ -486,6 +490,11 @@ keeps the word of its last read on its outputs, where release 1.1's macros
 gave an unknown word in cycles without a read. No logic uses a read word
 after the edge that follows the read, so the block's function is unchanged.
 The drop flags sit on clock gates of their own, as in the 1.333 GHz grade.
+
+Release 1.2 gates ``bs_valid``, ``reg_ack`` and ``reg_rdata`` with their
+domain's synchronised reset, so that they hold the interface's reset values
+from the first cycle of a reset (``doc/interface.rst``, "Resets"), which the
+earlier releases miss.
 
 Release 1.2's sources are release 1.1's patched sources with the grade's
 drop-flag patch (``grade/1333/rtl.patch``) and the patches in
