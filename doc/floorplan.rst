@@ -346,8 +346,8 @@ straps keep release 1.0's places, and the abstract written from release
   then hangs each gate's clock input on a branch whose tap is chosen so that
   the macro pin, through the gate, leads the registers that drive the macro
   by 50 ps at FF, as for release 1.0's pins. The gate's enable is timed at
-  the gate's own early clock, and it had 158 ps of setup slack at SS after
-  the tree.
+  the gate's own early clock, and it had 82.1 ps of setup slack at SS after
+  the tree (158 ps on the earlier layout of 97cb637).
 * Placement. The target density is 62% instead of 60%. At 60% the list's
   tail met the east column of macros and folded, and two neighbouring banks
   stood 27.1 um apart, over the 25 um that the floorplan check allows.
@@ -358,7 +358,9 @@ straps keep release 1.0's places, and the abstract written from release
   count is chosen on a tree with wires.
 
 The SLVT share of release 1.2's final netlist by unit, from ``make
-r12-targets``, is 9.3% of all 80,871 cells (release 1.1: 6.9%).
+r12-targets`` on the layout of commit 58f0911 (run n4), is 3.7% of all
+80,549 cells (release 1.1: 6.9%; release 1.2's earlier layout at 97cb637:
+9.3%).
 
 .. list-table::
    :header-rows: 1
@@ -369,32 +371,32 @@ r12-targets``, is 9.3% of all 80,871 cells (release 1.1: 6.9%).
      - Share of unit
      - Share of block
    * - ``u_list``
-     - 34,357
-     - 3,837
-     - 11.2%
-     - 4.7%
+     - 34,062
+     - 1,780
+     - 5.2%
+     - 2.2%
    * - top level (repair, hold and clock buffers)
-     - 20,927
-     - 2,946
-     - 14.1%
-     - 3.6%
+     - 20,903
+     - 874
+     - 4.2%
+     - 1.1%
    * - ``u_traceback``
-     - 4,066
-     - 323
-     - 7.9%
-     - 0.4%
+     - 4,071
+     - 88
+     - 2.2%
+     - 0.1%
    * - ``u_expansion``
-     - 4,093
-     - 183
-     - 4.5%
-     - 0.2%
+     - 4,047
+     - 58
+     - 1.4%
+     - 0.1%
    * - ``u_sort``
-     - 724
-     - 120
-     - 16.6%
+     - 720
+     - 102
+     - 14.2%
      - 0.1%
    * - other units
-     - 16,704
-     - 104
-     - 0.6%
+     - 16,746
+     - 70
+     - 0.4%
      - 0.1%

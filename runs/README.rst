@@ -611,3 +611,47 @@ files beside this one.
      - 
      - 
      - ``drc_draws.rst``
+   * - x1
+     - 8c2ad39
+     - release 1.2's sources with the RTL part of the reset outputs' mend taken out: bench runs ``base_reset`` and ``reg_reset`` fail ("bs_valid is not low during the core reset", "reg_rdata is 0x000000aa during the register reset"), unit benches of the register block and the base packer fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``reset_outputs_1_2.rst``
+   * - n4
+     - 58f0911
+     - release 1.2's layout with the reset outputs gated and the ECO stage's hold margin at 11 ps (make r12-finish; rebuilt at 8c2ad39 with equal views): routed clean; ECO hold 6.6 to 11.1 ps; 80,549 cells, 3,459 hold buffers, skew 40.9 ps at SS; its own checks pass
+     - +19.9
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 80,549
+     - 
+     - ``release_1_2_layout.rst``
+   * - r16
+     - 8c2ad39
+     - release 1.2's whole sign-off with --record on n4 (8 threads, 39 min): SIGNOFF PASS, 30 checks; setup +27.0 ps, hold +11.1 ps at FF in every mode, 109.31 mW, IR 1.35% on VDD; 27/30 and 17/20 mutants
+     - +27.0
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 80,549
+     - 
+     - ``release_1_2_signoff.rst``
+   * - c9
+     - 8c2ad39
+     - CI (.ci/run, empty HOME) on a clean clone, beside r16: 29 of 29 passed in 1,946 s; release 1.2's final DEF and netlist and release 1.0's final DEF equal r16's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2_signoff.rst``

@@ -5,12 +5,17 @@ Release 1.2 lays release 1.1's function out anew at 833.3 ps with a clock
 gate on every SRAM clock pin (``doc/spec.rst``, "Release 1.2"). The stages
 are release 1.0's, run by ``make r12-finish`` on the sources that ``make
 r12-src`` patches, with release 1.0's constraints and the settings in
-``flow/settings_1_2.tcl``, four threads and eight for routing. Two layouts
+``flow/settings_1_2.tcl``, four threads and eight for routing. Three layouts
 were made. The first (run n1, commit efec737) met timing and passed its
 whole sign-off, but missed the project's list order check. The second (run
-n3, commit 97cb637) differs only in placement density and is the layout of
-release 1.2. Its stages took about 17 minutes from synthesis to the final
-database.
+n3, commit 97cb637) differs only in placement density. The third (run n4,
+commit 58f0911) lays out the sources with the reset outputs gated
+(``runs/reset_outputs_1_2.rst``), with the ECO stage's hold margin at 11 ps,
+and is the layout of release 1.2 (below, "The third layout"). Its stages
+took about 17 minutes from synthesis to the final database when first run,
+and about 10 minutes with the GDS and views when rebuilt from an empty build
+folder at commit 8c2ad39, where the views came out equal to those committed
+at 58f0911.
 
 What the settings change
 ------------------------
@@ -159,11 +164,74 @@ hold func FF          6.9     10.1
 hold shift FF         6.9     10.1
 ====================  ======  =====
 
+The third layout
+----------------
+
+The mend of the reset outputs adds three gates on ``rst`` at the ports and
+renames three flops, so the netlist differs from n3's and placement, the
+tree and the repairs all came out differently. The ECO stage now repairs
+hold to 11 ps, since its session of both corners read 0.3 ps more hold than
+sign-off's on n3 (run r15, ``runs/release_1_2_signoff.rst``).
+
+===================================  ==============  ==============
+Final layout (``final.summary``)     n3, 97cb637     n4, 58f0911
+===================================  ==============  ==============
+setup at SS, layout tool (ps)        49.5            19.9
+hold at FF, func and shift (ps)      10.1            11.3
+``clk_core`` skew SS / FF (ps)       24.1 / 15.1     40.9 / 21.4
+port registers from the mean (ps)    -12.8 / +5.5    -14.2 / +1.5
+cells                                80,871          80,549
+hold buffers                         3,225           3,459
+of them on SRAM inputs               411             254
+SLVT                                 9.3%            3.7%
+list, longest step between banks     22.8 um         17.8 um
+===================================  ==============  ==============
+
+The clock tree stage reported a skew of 24.1 ps on ``clk_core``; the final
+stage's 40.9 ps is timed with the routed wires. We have not traced which
+branches grew. The ECO stage (``eco/eco.rpt``) found hold at 6.6 ps at FF
+in both modes, added 52 hold buffers and rerouted 104 nets, with no router
+or antenna violation:
+
+====================  ======  =====
+slack (ps)            before  after
+====================  ======  =====
+setup func SS         27.0    26.9
+hold func FF          6.6     11.1
+hold shift FF         6.6     11.1
+====================  ======  =====
+
+Hold buffers by stage (``flow/hold_stages.py``): 261 at placement (254 on
+SRAM inputs), 1,525 after the tree, 3,407 after global routing, 3,459 at
+the end. By the unit at the end of each chain the loader grew most, from
+843 after the tree to 1,979 at the end (n3: 908 to 1,325); the SRAM inputs
+fell from 411 to 254. We have not traced the loader's growth path by path;
+its port registers sit 14.2 ps ahead of the tree's mean at SS against
+12.8 ps in n3.
+
+The SRAM clock gates' leads at FF after the tree, from the stage log, were
+42.2 to 46.0 ps on the beam register files, 25.7 to 56.4 ps on the moves
+macros, 33.2 to 55.2 ps on the stays macros and 43.7 to 57.3 ps on the
+backpointer macros; the gates' enables had 82.1 ps of setup slack there.
+
+On this layout ``make r12-targets`` passed (list 322 um through the banks'
+centres, longest step 17.8 um; SLVT 2,972 of 80,549 logic cells; every
+synchroniser pair within 0.16 um; 16 chains of 891 to 892 flops; held
+registers 4,805 held, 4,805 listed), as did ``r12-targets-bad``,
+``r12-scan-shift`` (all 16 chains), ``r12-equiv`` (``EQUIVALENT``),
+``r12-bench-xstate`` and ``r12-views-check``, at commit 8c2ad39 (run n4's
+checks). In the views check one output, ``reg_rdata[4]`` late at FF, reads
+4.09 ps less slack at the top than the clock reconvergence credit explains;
+its slack is 5.57 ns, and its time through the model differs by 0.27 ps.
+The port now has two launch points, the read data flop and the register
+domain's reset flop; we have not traced the difference further.
+
 Not done
 --------
 
-* The ECO stage still times both corners in one session. On both layouts
-  its hold at FF read 10.1 ps, as sign-off's did on the first, so its
-  margin was left at 10 ps.
+* The ECO stage still times both corners in one session. On n1 its hold at
+  FF agreed with sign-off's (10.1 ps); on n3 it read 0.3 ps more (run r15),
+  so for n4 its margin was raised to 11 ps instead of splitting the
+  session.
 * The placement-stage hold pass on SRAM inputs was not removed from the
   flow, and no farther tap was tried for the corner moves macros.

@@ -43,17 +43,17 @@ beam_decoder_1333,synth_cells,67137
 beam_decoder_1333,timed_endpoints,98385
 beam_decoder_1333,wire_length_um,1.25825e+06
 beam_decoder_1_2,bench_cycles_per_step,160
-beam_decoder_1_2,cell_area_um2,12391.5
+beam_decoder_1_2,cell_area_um2,12403.1
 beam_decoder_1_2,core_area_um2,61996.9
 beam_decoder_1_2,die_area_um2,63099.4
 beam_decoder_1_2,excepted_endpoints,370
 beam_decoder_1_2,exceptions,12
-beam_decoder_1_2,hold_slack_ns,0.009826
+beam_decoder_1_2,hold_slack_ns,0.011095
 beam_decoder_1_2,max_delays_ns,0.8333
 beam_decoder_1_2,period_ns,0.8333
-beam_decoder_1_2,power_mw,109.832
-beam_decoder_1_2,setup_slack_ns,0.059082
+beam_decoder_1_2,power_mw,109.308
+beam_decoder_1_2,setup_slack_ns,0.027042
 beam_decoder_1_2,steps_per_us,7.5003
-beam_decoder_1_2,synth_cells,66011
+beam_decoder_1_2,synth_cells,65931
 beam_decoder_1_2,timed_endpoints,98448
-beam_decoder_1_2,wire_length_um,1.15505e+06
+beam_decoder_1_2,wire_length_um,1.14275e+06
