@@ -402,4 +402,4 @@ reviewed in the same way, against the released project.
      - Goals of at least 10 ps at FF in ``func``, ``shift`` and ``capture``
        in release 1.2's limits.
      - release 1.2's whole sign-off (``goals``), which found hold 0.2 ps
-       short in run r15 (``tb/pending``)
+       short in run r15 and met, +11.1 ps, on the layout of run r16
