@@ -432,7 +432,7 @@ signoff-1.1: r11-signoff
 # must each release's views (views/, views/1.1, views/1333).
 RELEASED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_pins.csv
 
-releases-check: r11-layout r11-views views g1333-finish g1333-views
+releases-check: r11-layout r11-views views g1333-released
 	python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
 	for view in $(RELEASED_VIEWS); do cmp views/$$view $(VIEWS)/$$view || exit 1; done
 	sha256sum -c eco/release_1_1.sha256
@@ -506,6 +506,13 @@ G1333_TARGETS := synth floorplan place chains cts route eco finish gds check-rou
 
 $(addprefix g1333-,$(G1333_TARGETS)): g1333-%: $(G1333_SRC)/design.json
 	$(G1333_FLOW_MAKE) $*
+
+# The grade's layout and views are made by one call of its stages, since two
+# calls side by side under make -j would build the same folder at once (seen
+# as a truncated SPEF in the grade's ECO stage during make signoff).
+.PHONY: g1333-released
+g1333-released: $(G1333_SRC)/design.json
+	$(G1333_FLOW_MAKE) finish gds views
 
 # STARTING TABLE
 # Release 1.1's final layout timed with the grade's constraints at SS, with the
