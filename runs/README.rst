@@ -655,3 +655,36 @@ files beside this one.
      - 
      - 
      - ``release_1_2_signoff.rst``
+   * - d16
+     - 8c2ad39
+     - drc check alone on release 1.2's final layout n4, seed 2 (2 threads): pass, 131 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``drc_draws.rst``
+   * - d17
+     - 8c2ad39
+     - drc check alone on release 1.2's final layout n4, seed 3 (2 threads): pass, 131 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``drc_draws.rst``
+   * - d18
+     - 8c2ad39
+     - drc check alone on release 1.2's final layout n4, seed 4 (2 threads): pass, 131 windows; with r16's draw 265 of 651 windows judged
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``drc_draws.rst``

@@ -341,3 +341,52 @@ Together the four draws judged 266 of the die's 651 windows::
    together: 266 of 651 windows
 
 The other 385 windows of release 1.2's layout were not judged by the deck.
+
+On release 1.2's layout with the reset outputs gated (run n4, the layout of
+its whole run r16, built at commit 8c2ad39), we ran the same three seeds
+(runs d16 to d18), two threads each, one after the other beside the release
+run::
+
+   signoff run signoff/beam_decoder_1_2.toml --only drc --seed N --out build/signoff/drc12_seedN -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+     - Time
+   * - whole run r16 (default seed)
+     - 131
+     - pass, 0 violations
+     - 74,124 in 15 rules
+     - ended 33 min into the whole run
+   * - seed 2 (run d16)
+     - 131
+     - pass, 0 violations
+     - 73,996 in 15 rules
+     - 37 min at 2 cores
+   * - seed 3 (run d17)
+     - 131
+     - pass, 0 violations
+     - 74,927 in 15 rules
+     - 39 min at 2 cores
+   * - seed 4 (run d18)
+     - 131
+     - pass, 0 violations
+     - 72,572 in 15 rules
+     - 40 min at 2 cores
+
+Together the four draws judged 265 of the die's 651 windows::
+
+   $PYTHON_EXE runs/drc_windows.py run=build/signoff/beam_decoder_1_2/drc \
+     seed2=build/signoff/drc12_seed2/drc seed3=build/signoff/drc12_seed3/drc \
+     seed4=build/signoff/drc12_seed4/drc
+   run: 131 windows
+   seed2: 130 windows
+   seed3: 129 windows
+   seed4: 129 windows
+   together: 265 of 651 windows
+
+The other 386 windows of this layout were not judged by the deck.

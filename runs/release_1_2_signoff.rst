@@ -125,8 +125,11 @@ layout"). The CI rehearsal c9 on a clean clone of 8c2ad39 with an empty
 final DEF and netlist of release 1.2 it built, and release 1.0's final
 DEF, equal those of this run byte for byte.
 
-The capture masks (``make r12-capture-masks``) and further DRC draws were
-not run on this layout.
+``make r12-capture-masks`` on n4's netlist, with release 1.1's final layout
+made by ``make r11-layout``, found the same 438 flops loaded from the SRAMs
+as release 1.1's. Three further DRC draws on n4 (seeds 2 to 4, runs d16 to
+d18) were clean, and with this run's own draw judged 265 of the die's 651
+windows (``runs/drc_draws.rst``).
 
 Run r15, the layout before
 --------------------------
