@@ -688,3 +688,14 @@ files beside this one.
      - 
      - 
      - ``drc_draws.rst``
+   * - r17
+     - 4bd2546
+     - release run of release 1.2 (make signoff from a clean clone, empty HOME, 57 min): SIGNOFF PASS with --release, 31 checks, every figure of r16 again; its own checks and the releases check pass; final DEF and netlist equal r16's. Two earlier attempts did not count (lock not compared outside the project's folder; the grade's stages raced under -j2, fixed in 6c866f8)
+     - +27.0
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 80,549
+     - 
+     - ``release.rst``

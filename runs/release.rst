@@ -353,3 +353,73 @@ minutes. The file list of the patched RTL's synthesis, which the size check
 reads, is built first now (commit fae034a): from an empty folder the target
 had stopped at the size check.
 
+
+Release 1.2
+===========
+
+Release 1.2's release is commit 4bd2546. From a clean clone of that commit
+under the project's folder, with ``build`` a link to an empty folder and an
+empty ``HOME``, ``make signoff`` built release 1.2 from its sources to GDS
+and views, ran its whole sign-off with ``--release`` and its own checks, and
+beside them the releases check. It exited 0 after 3,415 s (57 minutes) on
+2026-12-22 (run r17):
+
+::
+
+   signoff run signoff/beam_decoder_1_2.toml --release -j 8
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  frozen       3 of 3 items passed, 338 s
+   PASS  equiv        6 of 6 items passed, 437 s
+   PASS  slack        54 of 54 items passed, 1149 s
+   PASS  gatesim      24 of 24 items passed, 1451 s
+   PASS  ir           2 of 2 items passed, 1686 s
+   PASS  drc          3 of 3 items passed, 2028 s
+   PASS  mutants      2 of 2 items passed, 2125 s
+   PASS  routing      6 of 6 items passed, 2344 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS beam_decoder_1_2: 31 passed; not applicable: antenna, levels, faults
+   make r12-checks
+   CHECK PASS
+   HELD REGISTERS PASS
+   BAD LAYOUTS PASS
+   BAD NETLISTS PASS
+   scan-shift: final in 11 s
+   Verdict: EQUIVALENT (exit 0)
+   xstate four-state: BENCH PASS
+   (views-check: the same comparison table as in run n4's checks)
+   make releases-check
+   base_digest: equal to the released base
+   build/r11/flow/final/beam_decoder.def: OK
+   build/r11/flow/final/beam_decoder.v: OK
+   build/g1333/flow/final/beam_decoder.def: OK
+   build/g1333/flow/final/beam_decoder.v: OK
+   (views/, views/1.1/ and views/1333/ compared byte for byte: equal)
+
+The record check found every figure of run r16 again (setup +27.0 ps, hold
++11.1 ps, 109.31 mW). The final DEF and netlist of release 1.2 it built
+equal those of run r16 byte for byte (DEF sha256 ``949837fe3426b476...``),
+and its views equal ``views/1.2/``.
+
+Two earlier attempts did not count:
+
+* From a clean clone of b4a745b outside the project's folder, the run
+  exited 0 with ``SIGNOFF PASS``, but the lock check could not find the
+  specification's limits from there and answered ``N/A``, so the run did
+  not compare the lock.
+* From a clean clone of f0671c7 under the project's folder, release 1.2's
+  sign-off passed (31 checks, lock included), but the releases check
+  stopped: the grade's ECO stage read a truncated SPEF
+  (``STA-1670 ... route.spef line 1, syntax error``). ``releases-check``
+  called the grade's stages twice, for ``finish`` and for ``views``, and
+  under ``make signoff``'s ``-j2`` the two calls built the grade's folder at
+  the same time. Commit 6c866f8 makes the grade's layout and views in one
+  call (``g1333-released``); run r17 is the first release run with it.
+
+What this run did not do: the whole sign-offs of releases 1.0 and 1.1 and
+the grade did not run again. Each now has rows in ``tb/pending`` for the
+run ``reg_reset`` (see the README), so a ``--release`` run of any of them
+would fail; their layouts, netlists and views were held byte for byte or by
+digest instead.

@@ -160,9 +160,9 @@ Three further DRC draws on n3 (seeds 2 to 4, runs d13 to d15) were clean,
 and with the run's own draw judged 266 of the die's 651 windows
 (``runs/drc_draws.rst``).
 
-Not run
--------
+Release run
+-----------
 
-The release run (``make signoff`` from a clean checkout, with
-``--release``) was not made on n4 at this point; see ``runs/release.rst``
-for whether it was made later.
+The release run, ``make signoff`` from a clean checkout of 4bd2546 with
+``--release``, passed with every figure of this run again (run r17,
+``runs/release.rst``).
