@@ -699,3 +699,14 @@ files beside this one.
      - 80,549
      - 
      - ``release.rst``
+   * - c10
+     - 9414479
+     - CI (.ci/run, empty HOME) on a clean clone after the release run: 29 of 29 passed in 1,770 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
