@@ -7,7 +7,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/beam_decoder.sdc
 SDC_SHIFT := constraints/beam_decoder_shift.sdc
 
-SIGNOFF_CONFIG := signoff/beam_decoder.toml
+SIGNOFF_CONFIG := signoff/beam_decoder_1_0_1.toml
 SIGNOFF_THREADS := 8
 
 .DEFAULT_GOAL := place
@@ -286,19 +286,18 @@ $(VIEWS)/compare.txt: $(foreach corner,ss ff,$(VIEWS_CHECK)/model_$(corner).csv 
 	python3 flow/views_compare.py --check $(VIEWS_CHECK) --out $@
 
 # SIGN-OFF
-# The 1.333 GHz grade's whole sign-off and its own checks, then releases 1.0
-# and 1.1 rebuilt and held to what was released. The released designs' whole
-# sign-offs run again under signoff-1.0 and signoff-1.1.
-.PHONY: signoff-1.0 signoff-1.1 releases-check
+# Release 1.2's whole sign-off and its own checks, and beside them releases
+# 1.0.1 and 1.1.1 and the grade's release 1.1.1 rebuilt and held to what was
+# released, whatever release 1.2's verdict. Their whole sign-offs run again
+# under signoff-1.0.1, signoff-1.1.1 and signoff-1333-1.1.1.
+.PHONY: releases-check signoff-1.0.1 signoff-1.1.1 signoff-1333-1.1.1
 
-# The released designs are rebuilt beside release 1.2's sign-off and checked
-# whatever its verdict.
 signoff:
 	$(MAKE) -k -j2 r12-signoff releases-check
 
-signoff-1.0: gds views
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS)
-	$(MAKE) targets targets-bad scan-shift equiv bench-xstate views-check
+signoff-1.0.1: r101-signoff
+signoff-1.1.1: r111-signoff
+signoff-1333-1.1.1: g111-signoff
 
 # RELEASE 1.1
 # A metal-only change on the released layout. Its RTL and test changes are
@@ -380,7 +379,7 @@ $(R11_FLOW)/timing/slack.rpt: $(R11_FLOW)/timing/before/metal_eco_timing.rpt \
 # GDS, VIEWS AND CHECKS OF RELEASE 1.1
 # The views and the project's checks are those of release 1.0, run again on the
 # 1.1 layout, its synthesis and its patched sources.
-.PHONY: r11-gds r11-views r11-views-check r11-checks r11-signoff
+.PHONY: r11-gds r11-views r11-views-check r11-checks
 
 r11-gds: $(R11_FLOW)/gds/$(TOP).gds
 
@@ -413,32 +412,16 @@ r11-equiv: $(R11_SRC)/design.json $(R11_FLOW)/synth/$(TOP).v $(R11_FLOW)/final/$
 r11-bench-xstate r11-bench r11-unit r11-cases-current: r11-%: $(R11_SRC)/design.json
 	$(R11_MAKE) $*
 
-# The sign-off's size check reads the patched RTL's own synthesis.
-r11-signoff: r11-layout r11-gds r11-views $(R11_FLOW)/synth/$(TOP).v
-	signoff run signoff/beam_decoder_1_1.toml --release -j $(SIGNOFF_THREADS)
-	$(MAKE) r11-checks r11-views-check
-
-signoff-1.1: r11-signoff
-	signoff run signoff/beam_decoder_1_1.toml --only mutants,coverage --out build/signoff/mutants-1.1 \
-	  -j $(SIGNOFF_THREADS)
-	signoff run signoff/beam_decoder_1_1.toml --only frozen --out build/signoff/frozen-1.1 -j 4
-	$(MAKE) r11-base-bad
-	$(MAKE) r11-bench-netlist NETLIST=$(R11_FLOW)/final/$(TOP).v
-
 # RELEASES AS RELEASED
-# Release 1.0's final components must keep the released digest, and the final
-# layouts and netlists of release 1.1 and of the grade must equal the released
-# ones byte for byte (eco/release_1_1.sha256, grade/1333/release.sha256), as
-# must each release's views (views/, views/1.1, views/1333).
+# The final layouts and netlists of releases 1.0.1 and 1.1.1 and of the grade's
+# release 1.1.1 must equal the released ones byte for byte, as must their
+# views. Each one's layout stage first holds its base to its own release:
+# release 1.0's component digest (eco/base.sha256), and the final layouts and
+# netlists of release 1.1 and of the grade (eco/release_1_1.sha256,
+# grade/1333/release.sha256).
 RELEASED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_pins.csv
 
-releases-check: r11-layout r11-views views g1333-released
-	python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
-	for view in $(RELEASED_VIEWS); do cmp views/$$view $(VIEWS)/$$view || exit 1; done
-	sha256sum -c eco/release_1_1.sha256
-	for view in $(RELEASED_VIEWS); do cmp views/1.1/$$view $(R11)/views/$$view || exit 1; done
-	sha256sum -c grade/1333/release.sha256
-	for view in $(RELEASED_VIEWS) $(TOP)_capture.sdc; do cmp views/1333/$$view $(G1333)/views/$$view || exit 1; done
+releases-check: r101-released r111-released g111-released
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -484,7 +467,7 @@ G1333_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G1
 G1333_FLOW_MAKE = $(MAKE) --no-print-directory FLOW=$(G1333_FLOW) RTL="$(G1333_RTL)" SDC=$(G1333_SDC) \
   SDC_CAPTURE=constraints/beam_decoder_capture.sdc FLOW_SETTINGS=$(G1333_SETTINGS) \
   PLACE_AFTER=$(G1333_FLOW)/floorplan/abstract.diff ROUTE_PENDING=tb/pending ROUTE_PENDING_PREFIX=beam_decoder_1333_ \
-  SIGNOFF_CONFIG=signoff/beam_decoder_1333.toml DESIGN_JSON=$(G1333_SRC)/design.json CHECK_FLOW=$(G1333_FLOW) \
+  SIGNOFF_CONFIG=signoff/beam_decoder_1333_1_1_1.toml DESIGN_JSON=$(G1333_SRC)/design.json CHECK_FLOW=$(G1333_FLOW) \
   CHECKS=$(G1333)/checks VIEWS_FLOW=$(G1333_FLOW) VIEWS=$(G1333)/views BENCH_DIR=$(G1333)/bench BENCH_PERIOD_NS=0.75 \
   TARGETS_OPTIONS="$(G1333_TARGETS_OPTIONS)" PICTURE_NAME=final_1333 ECO_HOLD_MARGIN=$(G1333_ECO_HOLD_MARGIN)
 
@@ -647,19 +630,212 @@ build/%/flow/floorplan/abstract.diff: build/%/flow/floorplan/scan.odb flow/views
 g1333-abstract: $(G1333_SRC)/design.json
 	$(G1333_FLOW_MAKE) $(G1333_FLOW)/floorplan/abstract.diff
 
-# SIGN-OFF OF THE GRADE
-# The grade's whole sign-off runs again under make signoff-1333, as released.
-# The frozen check compares the grade's final layout with release 1.0's, so
-# release 1.0 is laid out first.
-.PHONY: g1333-signoff g1333-checks signoff-1333
-g1333-signoff: $(G1333_SRC)/design.json $(FLOW)/final/$(TOP).odb
-	$(G1333_FLOW_MAKE) gds views
-	signoff run signoff/beam_decoder_1333.toml --release -j $(SIGNOFF_THREADS)
-	$(MAKE) g1333-checks
-
-signoff-1333: g1333-signoff
-
+# CHECKS OF THE GRADE
+# The project's own checks of the grade's layout, which the grade's release
+# 1.1.1 changes in metal only.
+.PHONY: g1333-checks
 g1333-checks: g1333-targets g1333-targets-bad g1333-scan-shift g1333-equiv g1333-bench-xstate g1333-views-check
+
+# RELEASES 1.0.1 AND 1.1.1 AND THE GRADE'S RELEASE 1.1.1
+# Releases 1.0 and 1.1 and the 1.333 GHz grade with bs_valid, reg_ack and
+# reg_rdata gated by their domain's synchronised reset. Each is a metal-only
+# change of its released layout on spare cells (flow/eco_reset_outputs.tcl).
+# Its sources are its base's sources patched by release/reset_outputs.patch,
+# which release 1.2 also carries, and by its own design patch; the released
+# sources stay as they are, so that make still rebuilds each base exactly.
+#
+# Each release X of r101, r111 and g111 sets:
+#   X_BASE_PATCHES  patches that make its base's sources from release 1.0's
+#   X_DESIGN_PATCH  its own paths and bench runs
+#   X_BASE          its base's final database, which make rebuilds
+#   X_BASE_CHECK    the command that holds that base to its release
+#   X_SDC, X_CAPTURE_SDC, X_SETTINGS, X_PERIOD_NS  the base's constraints and settings
+#   X_HELD_ALLOW, X_USED_SPARES, X_TARGETS_OPTIONS  the base's own project checks
+#   X_CONFIG        its sign-off configuration
+#   X_VIEWS         the folder of its committed views
+RESET_PATCH := release/reset_outputs.patch
+MENDED_VIEWS = $(RELEASED_VIEWS) $(if $($(1)_CAPTURE_SDC),$(TOP)_capture.sdc)
+
+r101_BASE_PATCHES :=
+r101_DESIGN_PATCH := release/1.0.1/design.patch
+r101_BASE := $(FLOW)/final/$(TOP).odb
+r101_BASE_CHECK := python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
+r101_SDC := $(SDC)
+r101_CAPTURE_SDC :=
+r101_SETTINGS :=
+r101_PERIOD_NS := 0.8333
+r101_HELD_ALLOW := flow/held_registers.allow
+r101_USED_SPARES := build/r101/flow/final/eco.rpt
+r101_TARGETS_OPTIONS :=
+r101_CONFIG := signoff/beam_decoder_1_0_1.toml
+r101_VIEWS := views
+
+r111_BASE_PATCHES := $(R11_PATCHES)
+r111_DESIGN_PATCH := release/1.1.1/design.patch
+r111_BASE := $(R11_FLOW)/final/$(TOP).odb
+r111_BASE_CHECK := sha256sum -c eco/release_1_1.sha256
+r111_SDC := $(SDC)
+r111_CAPTURE_SDC :=
+r111_SETTINGS :=
+r111_PERIOD_NS := 0.8333
+r111_HELD_ALLOW := eco/held_registers.allow
+r111_USED_SPARES := $(R11_FLOW)/final/eco.rpt build/r111/flow/final/eco.rpt
+r111_TARGETS_OPTIONS :=
+r111_CONFIG := signoff/beam_decoder_1_1_1.toml
+r111_VIEWS := views/1.1.1
+
+g111_BASE_PATCHES := $(G1333_PATCHES)
+g111_DESIGN_PATCH := release/1333-1.1.1/design.patch
+g111_BASE := $(G1333_FLOW)/final/$(TOP).odb
+g111_BASE_CHECK := sha256sum -c grade/1333/release.sha256
+g111_SDC := $(G1333_SDC)
+g111_CAPTURE_SDC := constraints/beam_decoder_capture.sdc
+g111_SETTINGS := $(G1333_SETTINGS)
+g111_PERIOD_NS := 0.75
+g111_HELD_ALLOW := flow/held_registers.allow
+g111_USED_SPARES := build/g111/flow/final/eco.rpt
+g111_TARGETS_OPTIONS := $(G1333_TARGETS_OPTIONS)
+g111_CONFIG := signoff/beam_decoder_1333_1_1_1.toml
+g111_VIEWS := views/1333-1.1.1
+
+# The base of the grade's release 1.1.1 is the grade's final layout, which the
+# grade's own stages build. Release 1.1.1's is release 1.1's, which the rules
+# of release 1.1 above build.
+# The rule stands only where FLOW is release 1.0's, since the grade's own
+# stages run in a make whose FLOW is the grade's.
+ifneq ($(FLOW),$(G1333_FLOW))
+$(G1333_FLOW)/final/$(TOP).odb: $(G1333_SRC)/design.json STAGE
+	$(G1333_FLOW_MAKE) finish
+endif
+
+define mended_release
+.PHONY: $(1)-src $(1)-synth $(1)-layout $(1)-gds $(1)-views $(1)-views-check $(1)-checks $(1)-signoff \
+  $(1)-released $(1)-layout-check $(1)-unmended $(1)-targets $(1)-scan-shift $(1)-equiv $(1)-bench-xstate $(1)-bench $(1)-unit $(1)-cases-current
+
+$(1)-src: build/$(1)/src/design.json
+
+# The copy is patched in a folder of its own and then moved into place, so
+# that a failed patch leaves no half-patched sources.
+build/$(1)/src/design.json: $$($(1)_BASE_PATCHES) $(RESET_PATCH) $$($(1)_DESIGN_PATCH) $(R11_BASE)
+	rm -rf build/$(1)/src.new
+	mkdir -p build/$(1)/src.new
+	cp -r rtl tb tests model design.json build/$(1)/src.new/
+	for patch in $$($(1)_BASE_PATCHES) $(RESET_PATCH) $$($(1)_DESIGN_PATCH); do \
+	  patch -s -f -d build/$(1)/src.new -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
+	rm -rf build/$(1)/src
+	mv build/$(1)/src.new build/$(1)/src
+
+$(1)_RTL = $$(shell python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/src/design.json"))["files"]))' 2>/dev/null)
+
+# The synthesis of the mended sources is the reference of the equivalence proofs.
+$(1)-synth: build/$(1)/flow/synth/$(TOP).v
+
+build/$(1)/flow/synth/$(TOP).v: build/$(1)/src/design.json $$($(1)_SDC) tools/synth.tcl STAGE
+	$$(call run_stage, FLOW_OUT=$$(@D) FLOW_TOP=$(TOP) FLOW_RTL="$$($(1)_RTL)" FLOW_SDC=$$($(1)_SDC) \
+	  THREADS=$(THREADS) $$(RUN_SYNTHESIS))
+
+# METAL-ONLY CHANGE
+# The base must equal its release before the change, and every cell must keep
+# its master, place and orientation through it.
+$(1)-layout: build/$(1)/flow/final/$(TOP).odb
+	$(MAKE) --no-print-directory -j2 build/$(1)/flow/timing/slack.rpt
+	@grep -v '^net \|^rerouted ' build/$(1)/flow/final/eco.rpt
+	@cat build/$(1)/flow/timing/slack.rpt
+
+build/$(1)/flow/final/$(TOP).odb: $$($(1)_BASE) flow/base_digest.py flow/setup.tcl $$($(1)_SETTINGS) \
+    flow/metal_eco.tcl flow/eco_reset_outputs.tcl flow/scan_trace.tcl STAGE
+	$$(call run_stage, $$($(1)_BASE_CHECK) \
+	  && FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_OUT=$$(@D) FLOW_IN=$$< ECO_CHANGE=flow/eco_reset_outputs.tcl \
+	  THREADS=$(ROUTE_THREADS) $$(RUN_LAYOUT) flow/metal_eco.tcl \
+	  && test "$$$$(python3 flow/base_digest.py --def $$(basename $$<).def | cut -d' ' -f2)" \
+	    = "$$$$(python3 flow/base_digest.py --def $$(@D)/$(TOP).def | cut -d' ' -f2)")
+
+# TIMING OF THE CHANGE
+# Every mode at SS and FF, on the base and on the mended layout, each extracted
+# once and timed one corner to a session as sign-off does.
+$(1)_TIMING = FLOW_SDC=$$($(1)_SDC) FLOW_SHIFT_SDC=$(SDC_SHIFT) \
+  $$(if $$($(1)_CAPTURE_SDC),FLOW_CAPTURE_SDC=$$($(1)_CAPTURE_SDC)) THREADS=4 \
+  openroad -no_init -no_splash -threads 4 -exit flow/metal_eco_timing.tcl
+
+build/$(1)/flow/timing/before/metal_eco_timing.rpt: $$($(1)_BASE) $$($(1)_SDC) $(SDC_SHIFT) $$($(1)_CAPTURE_SDC) \
+    flow/setup.tcl flow/metal_eco_timing.tcl STAGE
+	$$(call run_stage, FLOW_IN_DEF=$$(basename $$<).def FLOW_OUT=$$(@D) $$($(1)_TIMING))
+
+build/$(1)/flow/timing/after/metal_eco_timing.rpt: build/$(1)/flow/final/$(TOP).odb $$($(1)_SDC) $(SDC_SHIFT) \
+    $$($(1)_CAPTURE_SDC) flow/setup.tcl flow/metal_eco_timing.tcl STAGE
+	$$(call run_stage, FLOW_IN_DEF=build/$(1)/flow/final/$(TOP).def FLOW_OUT=$$(@D) $$($(1)_TIMING))
+
+build/$(1)/flow/timing/slack.rpt: build/$(1)/flow/timing/before/metal_eco_timing.rpt \
+    build/$(1)/flow/timing/after/metal_eco_timing.rpt flow/slack_table.py
+	python3 flow/slack_table.py $$(wordlist 1,2,$$^) > $$@.part
+	mv $$@.part $$@
+
+# GDS, VIEWS AND CHECKS
+$(1)-gds: build/$(1)/flow/gds/$(TOP).gds
+
+build/$(1)/flow/gds/$(TOP).gds: build/$(1)/flow/final/$(TOP).odb flow/stream_gds.py STAGE
+	$$(call run_stage, python3 flow/stream_gds.py --def build/$(1)/flow/final/$(TOP).def --out $$@)
+
+$(1)_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=build/$(1)/src/design.json CHECK_FLOW=build/$(1)/flow \
+  CHECKS=build/$(1)/checks HELD_ALLOW=$$($(1)_HELD_ALLOW) USED_SPARES="$$($(1)_USED_SPARES)" \
+  TARGETS_OPTIONS="$$($(1)_TARGETS_OPTIONS)" SDC=$$($(1)_SDC) SDC_CAPTURE=$$($(1)_CAPTURE_SDC) \
+  FLOW_SETTINGS=$$($(1)_SETTINGS) VIEWS_FLOW=build/$(1)/flow VIEWS=build/$(1)/views \
+  BENCH_DIR=build/$(1)/bench BENCH_PERIOD_NS=$$($(1)_PERIOD_NS)
+
+$(1)-views: build/$(1)/src/design.json build/$(1)/flow/gds/$(TOP).gds
+	$$($(1)_MAKE) views
+
+$(1)-views-check: $(1)-views
+	$$($(1)_MAKE) views-check
+
+$(1)-targets: build/$(1)/src/design.json build/$(1)/flow/synth/$(TOP).v build/$(1)/flow/final/$(TOP).odb
+	$$($(1)_MAKE) targets
+
+$(1)-scan-shift: build/$(1)/src/design.json build/$(1)/flow/final/$(TOP).odb
+	$$($(1)_MAKE) scan-shift
+
+$(1)-equiv: build/$(1)/src/design.json build/$(1)/flow/synth/$(TOP).v build/$(1)/flow/final/$(TOP).odb
+	$$($(1)_MAKE) equiv-eco
+
+$(1)-bench-xstate $(1)-bench $(1)-unit $(1)-cases-current: $(1)-%: build/$(1)/src/design.json
+	$$($(1)_MAKE) $$*
+
+$(1)-checks: $(1)-targets $(1)-scan-shift $(1)-equiv $(1)-bench-xstate $(1)-views-check
+
+# SIGN-OFF
+$(1)-signoff: $(1)-layout $(1)-gds $(1)-views build/$(1)/flow/synth/$(TOP).v
+	signoff run $$($(1)_CONFIG) --release -j $(SIGNOFF_THREADS)
+	$(MAKE) $(1)-checks
+
+# BEFORE THE MEND
+# The bench runs base_reset and reg_reset must fail on the release's sources
+# without the RTL mend, each for the fault that the mend removes: a copy of the
+# sources made with the base's patches and the release's design patch alone.
+$(1)-unmended: build/$(1)/src/design.json
+	rm -rf build/$(1)/unmended
+	mkdir -p build/$(1)/unmended/src
+	cp -r rtl tb tests model design.json build/$(1)/unmended/src/
+	for patch in $$($(1)_BASE_PATCHES) $$($(1)_DESIGN_PATCH); do \
+	  patch -s -f -d build/$(1)/unmended/src -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
+	sed -i 's|"build/$(1)/src/|"build/$(1)/unmended/src/|' build/$(1)/unmended/src/design.json
+	! grep -q '"build/$(1)/src/' build/$(1)/unmended/src/design.json
+	! $$($(1)_MAKE) DESIGN_JSON=build/$(1)/unmended/src/design.json BENCH_DIR=build/$(1)/unmended/bench \
+	  BENCH_RUNS="base_reset reg_reset" bench
+	grep -m1 'bs_valid is not low during the core reset' build/$(1)/unmended/bench/run_base_reset.log
+	grep -m1 'during the register reset' build/$(1)/unmended/bench/run_reg_reset.log
+	@echo "$(1)-unmended: base_reset and reg_reset fail without the mend"
+
+# AS RELEASED
+# The final layout and netlist must equal the released ones byte for byte, and
+# so must the views.
+$(1)-layout-check: build/$(1)/flow/final/$(TOP).odb
+	sha256sum -c $$(dir $$($(1)_DESIGN_PATCH))release.sha256
+
+$(1)-released: $(1)-layout-check $(1)-views
+	for view in $$(call MENDED_VIEWS,$(1)); do cmp $$($(1)_VIEWS)/$$$$view build/$(1)/views/$$$$view || exit 1; done
+endef
+
+$(foreach release,r101 r111 g111,$(eval $(call mended_release,$(release))))
 
 # RELEASE 1.2
 # Release 1.1's function laid out anew at 833.3 ps with a clock gate on every
@@ -670,7 +846,7 @@ R12 := build/r12
 R12_SRC := $(R12)/src
 R12_FLOW := $(R12)/flow
 R12_PATCHES := eco/rtl.patch eco/tests.patch release/1.2/design.patch grade/1333/rtl.patch \
-  release/1.2/sram_gates.patch release/1.2/reset_outputs.patch
+  release/1.2/sram_gates.patch release/reset_outputs.patch
 
 .PHONY: r12-src
 
@@ -734,14 +910,14 @@ r12-checks: r12-targets r12-targets-bad r12-scan-shift r12-equiv r12-bench-xstat
 # Release 1.2's workload power from its whole sign-off, split as release 1.1's
 # was (runs/power_1_1.rst): macros by pin, clock tree, registers and logic by
 # unit, repair and hold buffers.
-.PHONY: r12-power-table r11-power-table
+.PHONY: r12-power-table r111-power-table
 r12-power-table:
 	python3 flow/power_split.py build/signoff/beam_decoder_1_2/power --netlist $(R12_FLOW)/final/$(TOP).v \
 	  --config signoff/beam_decoder_1_2.toml
 
-r11-power-table:
-	python3 flow/power_split.py build/signoff/beam_decoder-1.1/power --netlist $(R11_FLOW)/final/$(TOP).v \
-	  --config signoff/beam_decoder_1_1.toml
+r111-power-table:
+	python3 flow/power_split.py build/signoff/beam_decoder-1.1.1/power --netlist build/r111/flow/final/$(TOP).v \
+	  --config signoff/beam_decoder_1_1_1.toml
 
 # CAPTURE MASKS OF RELEASE 1.2
 # The flops that an SRAM output reaches through logic alone, in release 1.2's

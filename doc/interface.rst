@@ -3,10 +3,10 @@ Beam decoder interface
 
 This note gives everything that is seen at the ports and registers of
 ``beam_decoder``, fully enough to verify the block from it. Decoding itself is
-specified in ``doc/spec.rst``. It covers every release. Release 1.1 adds
-the drop flags of ``STATUS`` and the revision in ``PARAMS``, which the
-1.333 GHz grade and release 1.2 keep, and the first cycle of a reset differs
-as "Resets" says.
+specified in ``doc/spec.rst``. It covers the releases in use: 1.0.1, 1.1.1,
+the 1.333 GHz grade's release 1.1.1 and 1.2. Release 1.1.1 has the drop
+flags of ``STATUS`` and the revision in ``PARAMS``, which the grade and
+release 1.2 keep; release 1.0.1 has neither.
 
 Ports
 -----
@@ -234,7 +234,7 @@ ignores writes. Writes to read-only registers are ignored.
      - RO
      - K
      - bits 7:0 K, bits 15:8 cycles of a period, bits 23:16 revision
-       (``0x0011A080`` at K = 128 in release 1.1)
+       (``0x0011A080`` at K = 128 in release 1.1.1)
    * - ``0x0004``
      - ``MARGIN``
      - RW
@@ -273,8 +273,10 @@ The reset column gives the value after a core reset. The register port reset
 changes no register.
 
 The revision in ``PARAMS`` bits 23:16 holds the major release in bits 23:20
-and the minor one in bits 19:16. Release 1.1 reads ``0x11``. Release 1.0 has
-no revision field and reads 0 there, as it does in ``STATUS`` bits 7:6.
+and the minor one in bits 19:16. Releases 1.1.1 and 1.2 and the grade read
+``0x11``. Release 1.0.1 has no revision field and reads 0 there, as it does
+in ``STATUS`` bits 7:6. The field names the register map, not the layout:
+release 1.0.1 reads as release 1.0 did and release 1.1.1 as release 1.1 did.
 
 A chunk takes the margin when the list starts its first step, which can be up
 to two steps after that step's beats were accepted, or later while its slot
@@ -285,8 +287,8 @@ both slots.
 Drop flags
 ~~~~~~~~~~
 
-From release 1.1, ``STATUS`` bit 6 is the drop flag of slot 0 and bit 7 that
-of slot 1. A slot discards (``STATUS`` bits 1:0) from a core reset until the
+In releases 1.1.1 and 1.2 and the grade, ``STATUS`` bit 6 is the drop flag
+of slot 0 and bit 7 that of slot 1. A slot discards (``STATUS`` bits 1:0) from a core reset until the
 loader takes a first beat of that slot with ``sc_first``. The flag of a slot
 is set when the loader drops a whole step of that slot because the slot
 discards, that is, when it takes a first beat (``sc_start`` high) of that
@@ -346,11 +348,6 @@ every cycle of a core reset and can be high in the first cycle after it.
 ``bs_valid`` and ``reg_ack`` are low and ``reg_rdata`` is 0 in every cycle of
 their domain's reset.
 
-Releases 1.0 and 1.1 and the 1.333 GHz grade miss this in the first cycle of
-a reset. There ``bs_valid``, ``reg_ack`` and ``reg_rdata`` are flops alone,
-which the reset clears one edge later, so they keep their values for that
-cycle. A base beat waiting at the port can then be transferred, and
-``reg_ack`` can rise for a request that the host has already withdrawn.
 No control output (``sc_ready``, ``bs_valid``, ``bs_last``, ``reg_ack``) is
 unknown from the third edge of its clock after its reset pin falls.
 

@@ -493,11 +493,56 @@ The drop flags sit on clock gates of their own, as in the 1.333 GHz grade.
 
 Release 1.2 gates ``bs_valid``, ``reg_ack`` and ``reg_rdata`` with their
 domain's synchronised reset, so that they hold the interface's reset values
-from the first cycle of a reset (``doc/interface.rst``, "Resets"), which the
-earlier releases miss.
+from the first cycle of a reset (``doc/interface.rst``, "Resets"), as
+releases 1.0.1 and 1.1.1 and the grade's release 1.1.1 do.
 
 Release 1.2's sources are release 1.1's patched sources with the grade's
-drop-flag patch (``grade/1333/rtl.patch``) and the patches in
-``release/1.2/`` on top, which ``make r12-src`` applies in
-``build/r12/src/``. Releases 1.0 and 1.1 and the grade keep rebuilding as
-released.
+drop-flag patch (``grade/1333/rtl.patch``), the patches in ``release/1.2/``
+and the reset mend (``release/reset_outputs.patch``) on top, which ``make
+r12-src`` applies in ``build/r12/src/``. Releases 1.0 and 1.1 and the grade
+keep rebuilding as released.
+
+Releases 1.0.1 and 1.1.1 and the grade's release 1.1.1
+------------------------------------------------------
+
+Releases 1.0.1 and 1.1.1 and the grade's release 1.1.1 are metal-only
+changes of the released layouts of release 1.0, release 1.1 and the
+1.333 GHz grade, and take their places. Each gates ``bs_valid``,
+``reg_ack`` and ``reg_rdata`` with its domain's synchronised reset, as
+``sc_ready`` is gated and as release 1.2 does, so that the three outputs
+hold the interface's reset values in every cycle of their domain's reset
+(``doc/interface.rst``, "Resets"). In the releases they replace, the three
+outputs were flops cleared by the synchronous reset, which acts one edge
+after the synchroniser raises ``rst``, so for one cycle a waiting base beat
+could be taken, ``reg_ack`` could rise for a withdrawn request and
+``reg_rdata`` kept its last word. Nothing else changes at the ports or in
+the registers, the revision field included. Each keeps its base's core
+clock, outline, pins, pin order and straps, so that the chip takes it in
+its base's place with new timing models.
+
+The RTL mend, shared with release 1.2 (``release/reset_outputs.patch``),
+renames the three flops (``valid_q`` in the base packer, ``ack_q`` and
+``rdata_q`` in the register port) and drives each port through a gate on
+``rst``:
+
+::
+
+   assign bs_valid  = valid_q && !rst;
+   assign reg_ack   = ack_q && !rst;
+   assign reg_rdata = rst ? '0 : rdata_q;
+
+The block's own logic reads the flops, so its behaviour outside a reset is
+unchanged. In each layout the flop drives its port through an inverter on
+its ``QN`` and a port buffer. The metal change (``flow/eco_reset_outputs.tcl``)
+moves each port buffer's input to a spare ``NOR2`` of ``QN`` and ``rst``, or
+to a spare ``AOI22`` wired as one: 34 gates. A spare cluster that gates
+several ports takes ``rst`` through two spare inverters of its own from the
+nearest net of the reset tree, and a cluster that gates one port takes that
+net directly. No cell is added, removed, moved or resized, fill included.
+
+The released sources stay as they are, so that the Makefile still rebuilds
+the three bases. Each release's sources are its base's with the reset mend
+and its own design patch (``release/1.0.1/``, ``release/1.1.1/``,
+``release/1333-1.1.1/``), which ``make r101-src``, ``make r111-src`` and
+``make g111-src`` apply in ``build/r101/src/``, ``build/r111/src/`` and
+``build/g111/src/``. The design patch adds the bench run ``base_reset``.

@@ -635,16 +635,16 @@ def main():
                         help="without --stage: place for unstitched chains, chains for stitched ones")
     parser.add_argument("--settings", default=str(ROOT / "flow"), help="folder of the flow's scripts")
     parser.add_argument("--interface", default=str(ROOT / "doc" / "interface.rst"))
-    parser.add_argument("--used-spares", help="report of a metal-only change, whose 'spare NAME MASTER' lines "
-                                              "name the spares it took")
+    parser.add_argument("--used-spares", nargs="+", help="reports of metal-only changes, whose 'spare NAME MASTER' "
+                                                         "lines name the spares they took")
     parser.add_argument("--synchroniser-distance", type=float, metavar="UM",
                         help="most gap between the two stages of each synchroniser")
     args = parser.parse_args()
-    if args.used_spares:
-        USED.update(line.split()[1] for line in Path(args.used_spares).read_text().splitlines()
-                    if line.startswith("spare "))
-        if not USED:
-            parser.error(f"{args.used_spares} names no used spare")
+    for report in args.used_spares or []:
+        taken = {line.split()[1] for line in Path(report).read_text().splitlines() if line.startswith("spare ")}
+        if not taken:
+            parser.error(f"{report} names no used spare")
+        USED.update(taken)
 
     stage = args.stage or ("chains" if args.chains == "stitched" else "place")
     if args.stage and args.chains and (args.chains == "stitched") != (STAGES.index(stage) >= STAGES.index(STITCHED_FROM)):

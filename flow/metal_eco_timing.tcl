@@ -4,6 +4,13 @@ set out $::env(FLOW_OUT)
 set spef $out/metal_eco.spef
 set scenes {func ss func ff shift ss shift ff}
 
+# A layout with a scan capture mode of its own is timed in it too.
+set mode_sdc [dict create func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)]
+if {[info exists ::env(FLOW_CAPTURE_SDC)]} {
+  lappend scenes capture ss capture ff
+  dict set mode_sdc capture $::env(FLOW_CAPTURE_SDC)
+}
+
 # One corner's cells and macros, with no other corner defined.
 proc read_corner_libraries {corner} {
   set pvt [string toupper $corner]
@@ -97,7 +104,7 @@ read_def $::env(FLOW_IN_DEF)
 # reduced only through a new read.
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_SHIFT_SDC)}]
+read_sdc [dict get $mode_sdc $mode]
 read_spef $spef
 
 # In shift the clock gates' test enable is held at 1, with which the timer

@@ -1,28 +1,51 @@
 include = "signoff/beam_decoder_1333.limits.toml"
-name = "beam_decoder_1333"
-design = "build/g1333/src/design.json"
+name = "beam_decoder_1333-1.1.1"
+design = "build/g111/src/design.json"
 patience = 3
 
-# The 1.333 GHz grade is release 1.1's function laid out anew for a 750 ps core
-# clock, inside release 1.0's outline and pins. Its sources are release 1.1's
-# patched sources with the grade's own patches, which make g1333-src applies.
+# The grade's release 1.1.1 is a metal-only change of the 1.333 GHz grade's
+# final layout, which gates bs_valid, reg_ack and reg_rdata with the
+# synchronised reset. The grade is release 1.1's function laid out anew for a
+# 750 ps core clock, inside release 1.0's outline and pins. The netlist is the
+# synthesis of the mended sources, which make g111-src makes, against which
+# the layout's netlist is proved.
 [vars]
-netlist = "build/g1333/flow/synth/beam_decoder.v"
-layout = "build/g1333/flow/final/beam_decoder.def"
-stream = "build/g1333/flow/gds/beam_decoder.gds"
-base = "build/flow/final/beam_decoder.def"
+netlist = "build/g111/flow/synth/beam_decoder.v"
+layout = "build/g111/flow/final/beam_decoder.def"
+stream = "build/g111/flow/gds/beam_decoder.gds"
+base = "build/g1333/flow/final/beam_decoder.def"
 
 [files]
 synth = "$netlist"
 def = "$layout"
 gds = "$stream"
 
-# THE ABUTMENT
-# The spine router's ports are frozen, so the outline, the pins and their order
-# stay release 1.0's.
+# THE RELEASED BASE
+# Cells, fill, pins and outline stay exactly as released in the grade, whose
+# outline, pins and pin order are release 1.0's. Only metal and vias may
+# change.
 [frozen]
 start = "$base"
-keep = ["pins", "pin_order", "outline"]
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # GRADE TARGETS
 # Hold at FF keeps the 10 ps that the top's view of the block assumes, in every mode.
@@ -41,19 +64,19 @@ min = 0.010
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/g1333/src/tb/macros/fakeram7_64x256.sv"]
+model = ["build/g111/src/tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/g1333/src/tb/macros/fakeram7_128x64.sv"]
+model = ["build/g111/src/tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["build/g1333/src/tb/macros/fakeram7_256x256.sv"]
+model = ["build/g111/src/tb/macros/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/g1333/src/tb/macros/fakeregfile_128x64.sv"]
+model = ["build/g111/src/tb/macros/fakeregfile_128x64.sv"]
 
 # MODES
 [[mode]]
@@ -128,28 +151,28 @@ stage = "layout"
 reason = "the flow stitches the scan chains after placement; functional mode holds the shift enable low"
 
 # HAND-OFF VIEWS
-# make g1333-views rebuilds them from the grade's final layout. The abstract and
-# the pin order must equal release 1.0's, since the outline, pins and straps stay.
+# make g111-views rebuilds them from its final layout. The abstract and the pin
+# order must equal release 1.0's, since the outline, pins and straps stay.
 [[rebuilt]]
-committed = "views/1333/beam_decoder.lef"
-built = "build/g1333/views/beam_decoder.lef"
+committed = "views/1333-1.1.1/beam_decoder.lef"
+built = "build/g111/views/beam_decoder.lef"
 
 [[rebuilt]]
-committed = "views/1333/beam_decoder_*.lib"
-built = "build/g1333/views/beam_decoder_*.lib"
+committed = "views/1333-1.1.1/beam_decoder_*.lib"
+built = "build/g111/views/beam_decoder_*.lib"
 
 [[rebuilt]]
-committed = "views/1333/beam_decoder_*.sdc"
-built = "build/g1333/views/beam_decoder_*.sdc"
+committed = "views/1333-1.1.1/beam_decoder_*.sdc"
+built = "build/g111/views/beam_decoder_*.sdc"
 
 [[rebuilt]]
-committed = "views/1333/beam_decoder_pins.csv"
-built = "build/g1333/views/beam_decoder_pins.csv"
+committed = "views/1333-1.1.1/beam_decoder_pins.csv"
+built = "build/g111/views/beam_decoder_pins.csv"
 
 [[rebuilt]]
 committed = "views/beam_decoder.lef"
-built = "build/g1333/views/beam_decoder.lef"
+built = "build/g111/views/beam_decoder.lef"
 
 [[rebuilt]]
 committed = "views/beam_decoder_pins.csv"
-built = "build/g1333/views/beam_decoder_pins.csv"
+built = "build/g111/views/beam_decoder_pins.csv"

@@ -1,34 +1,65 @@
 include = "signoff/beam_decoder.limits.toml"
-design = "design.json"
+name = "beam_decoder-1.1.1"
+design = "build/r111/src/design.json"
 patience = 3
 
-# The files judged; -D points them at a snapshot or an earlier stage while working.
+# Release 1.1.1 is a metal-only change of release 1.1's final layout, itself a
+# metal-only change of release 1.0's, which gates bs_valid, reg_ack and
+# reg_rdata with the synchronised reset. Its netlist is the synthesis of the
+# mended RTL, against which the layout's netlist is proved.
 [vars]
-netlist = "build/flow/synth/beam_decoder.v"
-layout = "build/flow/final/beam_decoder.def"
-stream = "build/flow/gds/beam_decoder.gds"
+netlist = "build/r111/flow/synth/beam_decoder.v"
+layout = "build/r111/flow/final/beam_decoder.def"
+stream = "build/r111/flow/gds/beam_decoder.gds"
+base = "build/r11/flow/final/beam_decoder.def"
 
 [files]
 synth = "$netlist"
 def = "$layout"
 gds = "$stream"
 
+# THE RELEASED BASE
+# Cells, fill, pins and outline stay exactly as released in release 1.1, whose
+# cells and fill are release 1.0's. Only metal and vias may change.
+[frozen]
+start = "$base"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
+model = ["build/r111/src/tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.sv"]
+model = ["build/r111/src/tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["tb/macros/fakeram7_256x256.sv"]
+model = ["build/r111/src/tb/macros/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
+model = ["build/r111/src/tb/macros/fakeregfile_128x64.sv"]
 
 # MODES
 [[mode]]
@@ -99,20 +130,28 @@ stage = "layout"
 reason = "the flow stitches the scan chains after placement; functional mode holds the shift enable low"
 
 # HAND-OFF VIEWS
-# make views rebuilds them from the final layout; the committed copies are
-# those that integration reads.
+# make r111-views rebuilds them from the 1.1.1 layout; the abstract and the
+# pin order must equal release 1.0's, since the outline, pins and straps stay.
+[[rebuilt]]
+committed = "views/1.1.1/beam_decoder.lef"
+built = "build/r111/views/beam_decoder.lef"
+
+[[rebuilt]]
+committed = "views/1.1.1/beam_decoder_*.lib"
+built = "build/r111/views/beam_decoder_*.lib"
+
+[[rebuilt]]
+committed = "views/1.1.1/beam_decoder_*.sdc"
+built = "build/r111/views/beam_decoder_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.1.1/beam_decoder_pins.csv"
+built = "build/r111/views/beam_decoder_pins.csv"
+
 [[rebuilt]]
 committed = "views/beam_decoder.lef"
-built = "build/views/beam_decoder.lef"
-
-[[rebuilt]]
-committed = "views/beam_decoder_*.lib"
-built = "build/views/beam_decoder_*.lib"
-
-[[rebuilt]]
-committed = "views/beam_decoder_*.sdc"
-built = "build/views/beam_decoder_*.sdc"
+built = "build/r111/views/beam_decoder.lef"
 
 [[rebuilt]]
 committed = "views/beam_decoder_pins.csv"
-built = "build/views/beam_decoder_pins.csv"
+built = "build/r111/views/beam_decoder_pins.csv"

@@ -1,15 +1,16 @@
 include = "signoff/beam_decoder.limits.toml"
-name = "beam_decoder-1.1"
-design = "build/r11/src/design.json"
+name = "beam_decoder-1.0.1"
+design = "build/r101/src/design.json"
 patience = 3
 
-# Release 1.1 is a metal-only change of release 1.0's final layout. Its netlist
-# is the synthesis of the patched RTL, against which the layout's netlist is
-# proved.
+# Release 1.0.1 is a metal-only change of release 1.0's final layout, which
+# gates bs_valid, reg_ack and reg_rdata with the synchronised reset. Its
+# netlist is the synthesis of the mended RTL, against which the layout's
+# netlist is proved.
 [vars]
-netlist = "build/r11/flow/synth/beam_decoder.v"
-layout = "build/r11/flow/final/beam_decoder.def"
-stream = "build/r11/flow/gds/beam_decoder.gds"
+netlist = "build/r101/flow/synth/beam_decoder.v"
+layout = "build/r101/flow/final/beam_decoder.def"
+stream = "build/r101/flow/gds/beam_decoder.gds"
 base = "build/flow/final/beam_decoder.def"
 
 [files]
@@ -46,19 +47,19 @@ figure = "nets_rerouted"
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/r11/src/tb/macros/fakeram7_64x256.sv"]
+model = ["build/r101/src/tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/r11/src/tb/macros/fakeram7_128x64.sv"]
+model = ["build/r101/src/tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["build/r11/src/tb/macros/fakeram7_256x256.sv"]
+model = ["build/r101/src/tb/macros/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/r11/src/tb/macros/fakeregfile_128x64.sv"]
+model = ["build/r101/src/tb/macros/fakeregfile_128x64.sv"]
 
 # MODES
 [[mode]]
@@ -129,28 +130,20 @@ stage = "layout"
 reason = "the flow stitches the scan chains after placement; functional mode holds the shift enable low"
 
 # HAND-OFF VIEWS
-# make r11-views rebuilds them from the 1.1 layout; the abstract and the pin
-# order must equal release 1.0's, since the outline, pins and straps stay.
-[[rebuilt]]
-committed = "views/1.1/beam_decoder.lef"
-built = "build/r11/views/beam_decoder.lef"
-
-[[rebuilt]]
-committed = "views/1.1/beam_decoder_*.lib"
-built = "build/r11/views/beam_decoder_*.lib"
-
-[[rebuilt]]
-committed = "views/1.1/beam_decoder_*.sdc"
-built = "build/r11/views/beam_decoder_*.sdc"
-
-[[rebuilt]]
-committed = "views/1.1/beam_decoder_pins.csv"
-built = "build/r11/views/beam_decoder_pins.csv"
-
+# make r101-views rebuilds them from the 1.0.1 layout. The abstract and the pin
+# order stay release 1.0's, since the outline, pins and straps stay.
 [[rebuilt]]
 committed = "views/beam_decoder.lef"
-built = "build/r11/views/beam_decoder.lef"
+built = "build/r101/views/beam_decoder.lef"
+
+[[rebuilt]]
+committed = "views/beam_decoder_*.lib"
+built = "build/r101/views/beam_decoder_*.lib"
+
+[[rebuilt]]
+committed = "views/beam_decoder_*.sdc"
+built = "build/r101/views/beam_decoder_*.sdc"
 
 [[rebuilt]]
 committed = "views/beam_decoder_pins.csv"
-built = "build/r11/views/beam_decoder_pins.csv"
+built = "build/r101/views/beam_decoder_pins.csv"
