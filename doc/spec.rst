@@ -536,9 +536,12 @@ unchanged. In each layout the flop drives its port through an inverter on
 its ``QN`` and a port buffer. The metal change (``flow/eco_reset_outputs.tcl``)
 moves each port buffer's input to a spare ``NOR2`` of ``QN`` and ``rst``, or
 to a spare ``AOI22`` wired as one: 34 gates. A spare cluster that gates
-several ports takes ``rst`` through two spare inverters of its own from the
-nearest net of the reset tree, and a cluster that gates one port takes that
-net directly. No cell is added, removed, moved or resized, fill included.
+several ports takes ``rst`` through two of its spares wired as inverters (an
+``INVx2`` or a ``NAND2`` with both inputs joined), and a cluster that gates
+one port takes it directly. Each takes ``rst`` from the reset tree's
+shallowest buffered nets that carry it, the nearest of those, since the
+tree's leaves arrive too late for the output budget of ``bs_valid``. No
+cell is added, removed, moved or resized, fill included.
 
 The released sources stay as they are, so that the Makefile still rebuilds
 the three bases. Each release's sources are its base's with the reset mend

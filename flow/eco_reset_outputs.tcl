@@ -214,7 +214,8 @@ foreach inst [$block getInsts] {
   if {$kind in {nor2 aoi22}} {
     lappend reset_eco_gates [list $inst $cluster [reset_eco_centre $inst]]
   } else {
-    # Inverters before NAND2s, in the order of their names.
+    # Taken in the order of their index, an inverter before the NAND2 of the
+    # same index: in a cluster whose inverters are all free, inv_0 and nand2_0.
     dict lappend reset_eco_inverters $cluster [list [expr {$kind eq "inv" ? 0 : 1}] $index $inst]
   }
 }
