@@ -646,6 +646,8 @@ g1333-checks: g1333-targets g1333-targets-bad g1333-scan-shift g1333-equiv g1333
 #
 # Each release X of r101, r111 and g111 sets:
 #   X_BASE_PATCHES  patches that make its base's sources from release 1.0's
+#   X_SRC_AFTER     sources made first: release 1.1's bench reads its cases
+#                   from release 1.1's copy of the sources
 #   X_DESIGN_PATCH  its own paths and bench runs
 #   X_BASE          its base's final database, which make rebuilds
 #   X_BASE_CHECK    the command that holds that base to its release
@@ -657,6 +659,7 @@ RESET_PATCH := release/reset_outputs.patch
 MENDED_VIEWS = $(RELEASED_VIEWS) $(if $($(1)_CAPTURE_SDC),$(TOP)_capture.sdc)
 
 r101_BASE_PATCHES :=
+r101_SRC_AFTER :=
 r101_DESIGN_PATCH := release/1.0.1/design.patch
 r101_BASE := $(FLOW)/final/$(TOP).odb
 r101_BASE_CHECK := python3 flow/base_digest.py --def $(FLOW)/final/$(TOP).def --expect eco/base.sha256
@@ -671,6 +674,7 @@ r101_CONFIG := signoff/beam_decoder_1_0_1.toml
 r101_VIEWS := views
 
 r111_BASE_PATCHES := $(R11_PATCHES)
+r111_SRC_AFTER := $(R11_SRC)/design.json
 r111_DESIGN_PATCH := release/1.1.1/design.patch
 r111_BASE := $(R11_FLOW)/final/$(TOP).odb
 r111_BASE_CHECK := sha256sum -c eco/release_1_1.sha256
@@ -685,6 +689,7 @@ r111_CONFIG := signoff/beam_decoder_1_1_1.toml
 r111_VIEWS := views/1.1.1
 
 g111_BASE_PATCHES := $(G1333_PATCHES)
+g111_SRC_AFTER := $(R11_SRC)/design.json
 g111_DESIGN_PATCH := release/1333-1.1.1/design.patch
 g111_BASE := $(G1333_FLOW)/final/$(TOP).odb
 g111_BASE_CHECK := sha256sum -c grade/1333/release.sha256
@@ -716,7 +721,8 @@ $(1)-src: build/$(1)/src/design.json
 
 # The copy is patched in a folder of its own and then moved into place, so
 # that a failed patch leaves no half-patched sources.
-build/$(1)/src/design.json: $$($(1)_BASE_PATCHES) $(RESET_PATCH) $$($(1)_DESIGN_PATCH) $(R11_BASE)
+build/$(1)/src/design.json: $$($(1)_BASE_PATCHES) $(RESET_PATCH) $$($(1)_DESIGN_PATCH) $(R11_BASE) \
+    $$($(1)_SRC_AFTER)
 	rm -rf build/$(1)/src.new
 	mkdir -p build/$(1)/src.new
 	cp -r rtl tb tests model design.json build/$(1)/src.new/
