@@ -316,7 +316,7 @@ released project.
        release 1.0's places; the abstract is written from the floorplan and
        compared with release 1.0's before placement.
      - ``build/g1333/flow/floorplan/abstract.diff``, a prerequisite of the
-       grade's placement; ``[[rebuilt]]`` on ``views/1333``
+       grade's placement; ``[[rebuilt]]`` on ``views/1333-1.1.1``
    * - G5
      - A rule that synchroniser stages stand together, added to the shared
        targets, fails releases 1.0 and 1.1, whose core reset synchroniser

@@ -225,9 +225,14 @@ drives a cell and a spare on a chain.
 
 Release 1.1 took 22 spares of clusters 4, 6, 19 and 20 (two flops, three
 NOR2, four AO22, two AOI22 and eleven inverters), which the
-floorplan check then treats as logic (``--used-spares``). The other 386
-gates and all 24 clusters' tie cells are left for later changes
-(``runs/metal_eco_1_1.rst``).
+floorplan check then treats as logic (``--used-spares``)
+(``runs/metal_eco_1_1.rst``). Releases 1.0.1 and 1.1.1 and the grade's
+release 1.1.1 each took 46 more in clusters 2, 4, 5, 6, 12, 18 and 22 for
+the reset outputs (34 NOR2 and AOI22, and 12 inverters and NAND2 wired as
+inverters), so release 1.1.1 has 68 in use and the others 46; the floorplan
+check takes the reports of both changes for release 1.1.1
+(``runs/reset_outputs_releases.rst``). The rest and all 24 clusters' tie
+cells are left for later changes.
 
 1.333 GHz grade
 ---------------

@@ -710,3 +710,168 @@ files beside this one.
      - 
      - 
      - 
+   * - e3
+     - 6bafa52
+     - metal-only change of release 1.0's final layout to release 1.0.1 (reset outputs gated on 46 spares); timed before and after, func SS setup and FF hold
+     - +44.2
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``reset_outputs_releases.rst``
+   * - e4
+     - 88ac106
+     - metal-only change of release 1.1's final layout to release 1.1.1, timed as e3
+     - +36.5
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``reset_outputs_releases.rst``
+   * - e5
+     - 88ac106
+     - metal-only change of the grade's final layout to its release 1.1.1, timed as e3 with capture
+     - +35.2
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 90,268
+     - 
+     - ``reset_outputs_releases.rst``
+   * - x2
+     - 88ac106
+     - bench runs base_reset and reg_reset on the sources of releases 1.0.1, 1.1.1 and the grade's 1.1.1 without the RTL mend (make r101-unmended and the like): both fail on each, with the fault's messages
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``reset_outputs_releases.rst``
+   * - r18
+     - 88ac106
+     - release 1.0.1's figures written with --record (checks bench, size, placement, routing, slack, power, ir, exceptions, sdc, clocks, constrained, corners, parasitics; 12 threads)
+     - +44.2
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+     - ``reset_outputs_releases.rst``
+   * - r19
+     - 88ac106
+     - release 1.0.1's whole sign-off with --release (9 threads, 1,946 s): SIGNOFF PASS, 31 checks; frozen 0 cells changed, 178 nets rerouted; mutants 28/30 and 17/20
+     - +44.2
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``reset_outputs_releases.rst``
+   * - r20
+     - 88ac106
+     - release 1.1.1's figures written with --record (as r18, 6 threads beside r19)
+     - +36.5
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+     - ``reset_outputs_releases.rst``
+   * - c11
+     - 88ac106
+     - CI rehearsal on a clean clone, stopped: the bench of release 1.1.1 and the grade's 1.1.1 failed (release 1.1's copy of the sources, whose cases their bench reads, not made); fixed in 9befa73
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r21
+     - 9befa73
+     - release 1.1.1's whole sign-off with --release (9 threads): SIGNOFF PASS, 31 checks; frozen 0 cells changed, 181 nets rerouted; mutants 28/30 and 17/20
+     - +36.5
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 81,833
+     - 
+     - ``reset_outputs_releases.rst``
+   * - r22
+     - 88ac106
+     - the grade's 1.1.1 figures written with --record (as r18 with capture, 6 threads beside r19 and r21)
+     - +35.2
+     - 0
+     - +11.4
+     - 
+     - 
+     - 
+     - 
+     - ``reset_outputs_releases.rst``
+   * - c12
+     - 9befa73
+     - CI (.ci/run, empty HOME) on a clean clone, beside r21 and r23: 32 of 32 passed in 1,951 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r23
+     - 9befa73
+     - the grade's 1.1.1 whole sign-off with --release (10 threads): SIGNOFF FAIL on record alone (steps_per_us, a figure of the goals check, was not recorded by r22); the other 30 checks passed, frozen 0 cells changed, 156 nets rerouted, mutants 28/30 and 17/20
+     - +35.2
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 90,268
+     - 
+     - ``reset_outputs_releases.rst``
+   * - r24
+     - 9befa73
+     - the grade's 1.1.1 figures written again with --record, r22's checks but power and ir, with frozen and goals (14 threads)
+     - +35.2
+     - 0
+     - +11.4
+     - 
+     - 
+     - 
+     - 
+     - ``reset_outputs_releases.rst``
+   * - r25
+     - 87ce6f5
+     - the grade's 1.1.1 whole sign-off with --release again (14 threads): SIGNOFF PASS, 31 checks, record 17 of 17; every figure of r23 again
+     - +35.2
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 90,268
+     - 
+     - ``reset_outputs_releases.rst``
+   * - r26
+     - 9befa73
+     - make -j2 releases-check from a clean clone (empty build, empty HOME, 14 minutes): releases 1.0, 1.1 and the grade rebuilt to their released digests; releases 1.0.1, 1.1.1 and the grade's 1.1.1 to theirs, with their views equal to the committed ones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``reset_outputs_releases.rst``

@@ -419,7 +419,41 @@ Two earlier attempts did not count:
   call (``g1333-released``); run r17 is the first release run with it.
 
 What this run did not do: the whole sign-offs of releases 1.0 and 1.1 and
-the grade did not run again. Each now has rows in ``tb/pending`` for the
-run ``reg_reset`` (see the README), so a ``--release`` run of any of them
-would fail; their layouts, netlists and views were held byte for byte or by
-digest instead.
+the grade did not run again. Each then had rows in ``tb/pending`` for the
+run ``reg_reset``, so a ``--release`` run of any of them would have failed;
+their layouts, netlists and views were held byte for byte or by digest
+instead. Releases 1.0.1, 1.1.1 and the grade's 1.1.1 have since replaced
+them (below).
+
+Releases 1.0.1 and 1.1.1 and the grade's 1.1.1
+===============================================
+
+The three mended releases were signed off with ``--release`` in the
+project's folder (runs r19, r21 and r25, ``runs/reset_outputs_releases.rst``)
+on the build of 88ac106 and 9befa73, whose layout stages had first held
+each base to its release. Their figures were recorded before each whole
+run, in runs of their own (r18, r20, r22 and r24). Their release commit is
+87ce6f5, which adds those rows to ``runs/signoff.csv``; run r25 ran on it,
+and runs r19 and r21 on the same design, layout and configuration files
+without those rows.
+
+``make -j2 releases-check`` from a clean clone of 9befa73 under the
+project's folder, with ``build`` linked to an empty folder and an empty
+``HOME`` (run r26, 14 minutes), rebuilt releases 1.0 and 1.1 and the grade
+from their sources, held them to what was released, made the three metal
+changes and held their results:
+
+::
+
+   base_digest: equal to the released base                  (release 1.0)
+   build/r11/flow/final/beam_decoder.def: OK                (release 1.1)
+   build/g1333/flow/final/beam_decoder.def: OK              (the grade)
+   sha256sum -c release/1.0.1/release.sha256                 OK, OK
+   sha256sum -c release/1.1.1/release.sha256                 OK, OK
+   sha256sum -c release/1333-1.1.1/release.sha256            OK, OK
+   (views/, views/1.1.1/ and views/1333-1.1.1/ compared byte for byte: equal)
+
+What was not run from a clean clone: the three whole sign-offs, and
+release 1.2's, whose release run r17 stands (its sources and layout are
+unchanged; only the path of its reset patch moved to
+``release/reset_outputs.patch``).

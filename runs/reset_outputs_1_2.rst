@@ -15,7 +15,7 @@ gated by ``rst`` in the score loader and was right.
 The mend
 --------
 
-``release/1.2/reset_outputs.patch`` renames the three flops (``valid_q`` in
+``release/reset_outputs.patch`` renames the three flops (``valid_q`` in
 the base packer, ``ack_q`` and ``rdata_q`` in the register port) and drives
 each port through a gate on ``rst``, as ``sc_ready`` is driven:
 
@@ -30,8 +30,9 @@ buffer's behaviour outside a reset is unchanged. ``rst`` comes from a flop
 of the reset synchroniser, so each output gains one gate after a flop; the
 300 ps output budget of ``bs_valid`` is timed at sign-off.
 
-Releases 1.0, 1.1 and the 1.333 GHz grade are frozen and keep the fault.
-Their rows stand in ``tb/pending`` (below).
+Releases 1.0, 1.1 and the 1.333 GHz grade kept the fault; releases 1.0.1,
+1.1.1 and the grade's 1.1.1 replace them with the same mend made in the
+metal layers (``runs/reset_outputs_releases.rst``).
 
 Runs that show it
 -----------------
@@ -49,7 +50,7 @@ The runs before the mend use release 1.2's sources with the RTL part of the
 patch taken back out (run x1, commit 8c2ad39). The copy was made by hand:
 ``build/r12/src`` copied to ``build/s9/before/src``, the paths in its
 ``design.json`` changed to the copy's, and the hunks of
-``release/1.2/reset_outputs.patch`` on ``rtl/`` reversed with ``patch -R
+``release/reset_outputs.patch`` on ``rtl/`` reversed with ``patch -R
 -p1``. Then::
 
    make DESIGN_JSON=build/s9/before/src/design.json \
@@ -124,5 +125,6 @@ pin falls. ``reg_reset`` fails on releases 1.0, 1.1 and the grade with
 on release 1.0's bench, its four-state runs on the synthesis and final
 netlists, and its coverage and mutant checks, and on the benches of release
 1.1 and the grade. For release 1.1 and the grade the rows for the netlist
-runs, coverage and mutants are inferred from the same run, not run. Each
-frozen release lists the four checks in ``tb/pending``.
+runs, coverage and mutants were inferred from the same run, not run. Each
+of the three listed the four checks in ``tb/pending`` until releases 1.0.1,
+1.1.1 and the grade's 1.1.1 replaced them, and the rows were removed.

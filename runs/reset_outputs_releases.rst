@@ -146,3 +146,90 @@ With the mend every run of release 1.0.1's bench passes (``make
 r101-bench``: eleven runs, ``base_reset`` and ``reg_reset`` among them), and
 the unit benches of all three pass with the patch's two changed benches
 (``make r101-unit``, ``r111-unit``, ``g111-unit``).
+
+Sign-off
+--------
+
+Each release's figures were recorded by a run with ``--record`` over the
+checks that give them (``--only bench,size,placement,routing,slack,power,
+ir,exceptions,sdc,clocks,constrained,corners,parasitics``, since the
+sign-off takes ``--record`` and ``--release`` only in runs of their own),
+and then judged by a whole run with ``--release``, one whole run at a time.
+Both ran in the project's folder on the build that the commits named below
+made; ``make signoff`` from a clean checkout rebuilds the three layouts and
+holds them to the digests of these, which ``make releases-check`` from a
+clean clone of 9befa73 did (run r26: each base held to its release, the
+three final DEFs and netlists and their views equal, 14 minutes).
+
+The grade's first whole run (r23) passed every check but ``record``: the
+grade's goal ``steps_per_us`` is a figure of the ``goals`` check, which the
+first record run (r22) had left out. Run r24 recorded it with the timing,
+``frozen`` and ``goals`` checks, and the whole run was made again (r25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1.1
+     - Grade's 1.1.1
+   * - record runs; whole run (commits)
+     - r18; r19 (88ac106)
+     - r20 (88ac106); r21 (9befa73)
+     - r22 (88ac106), r24 (9befa73); r25 (87ce6f5)
+   * - verdict of the whole run
+     - ``SIGNOFF PASS`` with ``--release``, 31 checks
+     - ``SIGNOFF PASS`` with ``--release``, 31 checks
+     - ``SIGNOFF PASS`` with ``--release``, 31 checks (run r25; r23 failed only ``record``)
+   * - setup at SS, worst (ps)
+     - +44.2, ``u_sort`` to a list entry
+     - +36.5, ``sc_ready`` (the list path +46.0)
+     - +35.2, ``u_sort`` to a list entry
+   * - hold at FF, worst (ps)
+     - +10.0
+     - +10.0
+     - +11.4 in func, shift and capture
+   * - power in the workload (mW)
+     - 165.5
+     - 165.5
+     - 188.2
+   * - static drop VDD, VSS
+     - 1.09%, 1.08%
+     - 1.09%, 1.08%
+     - 1.21%, 1.16%
+   * - frozen: cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 178
+     - 0, 0, 0, 0; 181 (against release 1.1)
+     - 0, 0, 0, 0; 156 (against the grade)
+   * - mutants caught, coverage
+     - 28 of 30 and 17 of 20 (release 1.0's five survivors); 100% of lines
+       and branches
+     - 28 of 30 and 17 of 20 (the same five); 100% of lines and branches
+     - 28 of 30 and 17 of 20 (the same five); 100% of lines and branches
+   * - DRC
+     - clean, 131 of 651 windows
+     - clean, 131 of 651 windows
+     - clean, 131 of 651 windows
+
+::
+
+   signoff run signoff/beam_decoder_1_0_1.toml --release -j 9      (run r19)
+   PASS  rebuilt      6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   figures: ... power_mw=165.53 ... setup_slack_ns=0.044247 hold_slack_ns=0.010047 ...
+   SIGNOFF PASS beam_decoder-1.0.1: 31 passed; not applicable: antenna, levels, faults
+
+   signoff run signoff/beam_decoder_1333_1_1_1.toml --release -j 14   (run r25)
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS beam_decoder_1333-1.1.1: 31 passed; not applicable: antenna, levels, faults
